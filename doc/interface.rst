@@ -1,0 +1,560 @@
+Interface of the ray-termination collector
+==========================================
+
+The collector ``rtc_collector`` sits in each ray-tracing core between the traversal
+cluster (north), the shader wave launcher (south) and the texture unit (east). You send
+it terminated rays on two ingress ports. It numbers each ray within its originating wave,
+sorts it into a bin, and sends each bin to the wave launcher as waves of up to 32 rays.
+Rays that need an environment lookup also leave, grouped by direction octant, on the
+texture port. The wave launcher returns one completion for each ray, in any order, and
+the collector sends scatter-back tokens back in each wave's sequence order.
+
+This document gives what you see at the ports and registers. It is the reference for the
+testbench and the reference model. Every cycle number counts rising edges of ``core_clk``
+unless it names ``fab_clk``.
+
+
+Ports
+-----
+
+Every port except the clocks, the resets and the scan pins belongs to one clock domain.
+A transfer on a valid/ready port happens at a rising edge at which both valid and ready
+are high. The collector's valid outputs never wait for ready, and once one is high its
+data holds until the transfer. The collector places no such rule on its inputs.
+
+.. list-table:: Clocks, resets and test (west edge)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 943 ps
+   * - ``fab_clk``
+     - in
+     - 1
+     - fabric clock, 2.0 ns, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core-domain reset, active low
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - fabric-domain reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
+
+.. list-table:: Ingress ports 0 and 1 (north edge, ``core_clk``)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``ing0_valid``, ``ing1_valid``
+     - in
+     - 1
+     - a record is offered
+   * - ``ing0_ready``, ``ing1_ready``
+     - out
+     - 1
+     - the port accepts; driven from a register
+   * - ``ing0_data``, ``ing1_data``
+     - in
+     - 128
+     - terminated-ray record
+
+.. list-table:: Wave dispatch, completions and scatter-back (south edge, ``core_clk``)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``disp_valid``
+     - out
+     - 1
+     - a dispatch beat is offered
+   * - ``disp_ready``
+     - in
+     - 1
+     - the wave launcher accepts the beat
+   * - ``disp_data``
+     - out
+     - 256
+     - slot 0 in bits 127:0, slot 1 in bits 255:128, each a record
+   * - ``disp_slot_valid``
+     - out
+     - 2
+     - bit i marks slot i as holding a ray
+   * - ``disp_first``
+     - out
+     - 1
+     - first beat of a wave
+   * - ``disp_last``
+     - out
+     - 1
+     - last beat of a wave
+   * - ``disp_bin``
+     - out
+     - 5
+     - bin of the wave
+   * - ``cmpl_valid``
+     - in
+     - 1
+     - a completion beat is offered
+   * - ``cmpl_ready``
+     - out
+     - 1
+     - the collector accepts; driven from a register
+   * - ``cmpl_slot_valid``
+     - in
+     - 2
+     - bit i marks slot i as holding a completion
+   * - ``cmpl_wave``
+     - in
+     - 16
+     - originating wave of slot i in bits 8i+7:8i
+   * - ``cmpl_seq``
+     - in
+     - 10
+     - sequence number of slot i in bits 5i+4:5i
+   * - ``sb_valid``
+     - out
+     - 1
+     - a token beat is offered
+   * - ``sb_ready``
+     - in
+     - 1
+     - the receiver accepts the beat
+   * - ``sb_slot_valid``
+     - out
+     - 2
+     - bit i marks slot i as holding a token
+   * - ``sb_wave``
+     - out
+     - 16
+     - originating wave of slot i in bits 8i+7:8i
+   * - ``sb_seq``
+     - out
+     - 10
+     - sequence number of slot i in bits 5i+4:5i
+   * - ``sb_final``
+     - out
+     - 2
+     - bit i marks slot i as the final token of its wave
+
+.. list-table:: Texture requests (east edge, ``core_clk``)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``tex_valid``
+     - out
+     - 1
+     - a texture beat is offered
+   * - ``tex_ready``
+     - in
+     - 1
+     - the texture unit accepts the beat
+   * - ``tex_data``
+     - out
+     - 128
+     - slot 0 in bits 63:0, slot 1 in bits 127:64, each a lookup entry
+   * - ``tex_slot_valid``
+     - out
+     - 2
+     - bit i marks slot i as holding an entry
+   * - ``tex_first``
+     - out
+     - 1
+     - first beat of a batch
+   * - ``tex_last``
+     - out
+     - 1
+     - last beat of a batch
+   * - ``tex_octant``
+     - out
+     - 3
+     - direction octant of the batch
+
+.. list-table:: AHB-Lite slave (west edge, ``fab_clk``)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - transfer size; only 3'b010 (word) is served
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - bus ready, the previous data phase has ended
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - the slave ends its data phase
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 1 for ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data
+
+
+Formats
+-------
+
+.. list-table:: Terminated-ray record, 128 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 127:120
+     - ``wave``
+     - originating wave, 0 to 255
+   * - 119:115
+     - ``seq``
+     - sequence number within the wave; ignored at ingress, written by the collector
+   * - 114:110
+     - ``lane``
+     - lane of the ray in its originating wave
+   * - 109
+     - ``last``
+     - final terminated ray of its originating wave
+   * - 108
+     - ``env``
+     - the ray needs an environment lookup
+   * - 107:98
+     - ``shader``
+     - miss-shader index
+   * - 97:95
+     - ``layout``
+     - payload layout
+   * - 94:92
+     - ``sign``
+     - direction sign bits z, y, x; the octant is this field
+   * - 91:0
+     - ``payload``
+     - carried unchanged; bits 45:0 hold the ray direction
+
+A dispatched record equals the accepted one with ``seq`` filled in.
+
+.. list-table:: Lookup entry, 64 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:56
+     - ``wave``
+   * - 55:51
+     - ``seq``
+   * - 50:46
+     - ``lane``
+   * - 45:0
+     - ``payload[45:0]`` of the record (direction)
+
+The octant is not in the entry. It is sent once per beat on ``tex_octant``.
+
+
+Sequence numbers
+----------------
+
+The collector numbers rays in the order in which it accepts them. The first ray of an
+originating wave takes 0, the next 1, and so on. A ray with ``last`` takes the next number
+and ends that use of the wave, so the following ray of the same wave number takes 0
+again. When both ports are accepted at the same edge, port 0 is older: if both carry the
+same wave, port 0 takes n and port 1 takes n + 1.
+
+The traversal cluster must keep these rules. The testbench checks them at the ports.
+
+- A use of a wave has at most 32 rays, ``last`` included.
+- A record with ``last`` is offered only after every other record of its wave has been
+  accepted. When both ports are accepted at one edge, port 1 may carry ``last`` while port 0
+  carries another ray of the same wave. Port 0 must never carry ``last`` while port 1 carries
+  a ray of the same wave in the same transfer.
+- A wave number is used again only after the final token of its previous use has left on
+  the ``sb_`` port.
+
+
+Bins and waves
+--------------
+
+Each record is looked up in the 32-entry bin table by ``{shader, layout}``. It takes the
+bin of the lowest-numbered valid entry that matches. A record that matches none takes the
+default bin (register ``DEFAULT_BIN``) and is counted as unmatched. Bin numbers are taken
+modulo ``N_BINS``. Every record is binned and dispatched, with or without ``env``.
+
+Each bin holds its rays in a ring of ``16 x floor(256 / N_BINS)`` entries (128 at 32 bins,
+160 at 24, 256 at 16). Rays of a bin leave in the order in which they were accepted.
+
+A ray becomes readable a fixed time after it was accepted (see `Latency`_). A bin is
+eligible to leave when it holds 32 readable rays, when the oldest of its readable rays
+has waited at least the bin's ``AGE_LIMIT`` cycles since it became readable, or while
+``CONTROL.flush`` is 1. The age of a bin is measured from the first ray of its oldest group
+of 32; after a full wave leaves, the next group starts with the next readable ray.
+Eligible bins leave oldest first; of two equally old bins the lower bin number leaves first.
+
+A wave holds the 32 oldest rays of its bin, or, when it leaves by age or flush with fewer
+than 32 readable rays, all of its readable rays. A ray that is still inside its fixed delay
+never leaves early. Waves start at least four cycles apart.
+
+A wave of n rays leaves as ceil(n / 2) beats on consecutive accepted transfers of the
+``disp_`` port, with ``disp_first`` on the first beat, ``disp_last`` on the last (both on a
+one-beat wave) and ``disp_bin`` on all. Slot 0 always holds the older ray. Every beat has
+``disp_slot_valid`` = 2'b11 except the last beat of a wave of odd length, which has 2'b01.
+Beats of different waves never interleave.
+
+The dispatch port can be stalled at any cycle. When ``disp_ready`` returns after a stall,
+the beats already read drain first, so the fixed read latency holds again once the queue
+of read beats is empty.
+
+
+Environment lookups
+-------------------
+
+A record with ``env`` also sends a lookup entry to the octant given by its ``sign`` field.
+Each octant holds up to 64 entries. An octant is eligible to leave when it holds 32
+entries, when its oldest entry has waited at least ``ENV_AGE_LIMIT`` cycles, or while
+``CONTROL.flush`` is 1. Eligible octants leave oldest first; ties go to the lower octant.
+A batch holds the 32 oldest entries of the octant, or all of them when it has fewer.
+
+A batch of n entries leaves as ceil(n / 2) beats, with ``tex_first``, ``tex_last`` and
+``tex_octant`` as on the dispatch port. Slot 0 holds the older entry. Every beat has
+``tex_slot_valid`` = 2'b11 except the last beat of an odd batch, which has 2'b01. Batches
+never interleave.
+
+An octant that holds 64 entries stalls ingress when an accepted record needs it. The
+collector sustains 2 rays per cycle on ingress with up to 25% of the rays carrying ``env``
+while ``tex_ready`` stays high. With a larger share, or with ``tex_ready`` low, ingress
+slows down. No ray or entry is ever lost.
+
+
+Completions and scatter-back tokens
+-----------------------------------
+
+The wave launcher returns one completion ``{wave, seq}`` for each dispatched ray, in any
+order, up to two in a beat. Within a beat slot 0 is taken before slot 1.
+
+A completion is dropped and counted in ``DROPPED`` when:
+
+- its wave is not open (no ray of it has been numbered since its last final token);
+- the final token of its wave has already been scheduled;
+- its ray is already complete (a duplicate, also within one beat);
+- its sequence number is behind the wave's release point (the token has left);
+- the wave's ``last`` ray has been numbered and ``seq`` is greater than its number.
+
+The collector sends a token ``{wave, seq}`` for each completed ray. Tokens of one wave
+leave strictly in sequence order, 0 first: token s leaves only after the completions of
+rays 0 to s have been accepted. The token of the ray that carried ``last`` has ``sb_final``
+set, and it ends the use of the wave. Tokens of different waves have no order with respect
+to each other. A beat has ``sb_slot_valid`` 2'b01 or 2'b11, and slot 0 is older than slot 1
+when both belong to one wave.
+
+The completion tracker has two memories, for even and for odd wave numbers, and each
+takes the waiting completions of one wave per cycle. Two completions per cycle are
+sustained when, for each parity, the completions that arrive in a cycle belong on average
+to at most one wave. Completions that come back as pairs of one wave (as a returned
+dispatch beat does), or that alternate between even and odd waves, meet this condition.
+``cmpl_ready`` falls while the completion queues are full.
+
+
+Latency
+-------
+
+With the collector idle, every output ready and the bin's ``AGE_LIMIT`` at 0, a ray
+accepted at edge a is requested from its bank at edge a + 16 and registered at the
+dispatch port (``disp_valid`` high) at edge a + 22. The bank read, from the request to the
+record registered at the dispatch port, takes exactly 6 cycles for every bank; the
+difference, 16 cycles, is the ingress pipeline, the fixed delay before a ray becomes
+readable and the oldest-bin pick.
+
+
+Registers
+---------
+
+Registers are 32 bits wide and accessed by word only. Any other ``ahb_hsize``, an address
+that is not a multiple of 4, or an unmapped address ends with a two-cycle ERROR response.
+A write to a read-only register is ignored and ends with OKAY. Unused bits read as 0.
+
+Configuration and counters are kept in the core domain. Each access crosses to it and
+back, so it takes several wait states. A write has taken effect when its data phase ends:
+records accepted after that use the new value, and records accepted up to four cycles
+before may use either value.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5254_4301
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0001
+     - bit 0 ``enable``: ingress accepts rays; bit 1 ``flush``: every non-empty bin and
+       octant is eligible; bit 2 ``clear``: write 1 to clear every counter, reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x0000_0007
+     - bit 0: no ray held in ingress or bins; bit 1: no lookup entry held; bit 2: no wave open
+   * - 0x00C
+     - ``DEFAULT_BIN``
+     - RW
+     - 0
+     - bits 4:0 bin for unmatched records
+   * - 0x010
+     - ``ENV_AGE_LIMIT``
+     - RW
+     - 1024
+     - bits 14:0, cycles
+   * - 0x020
+     - ``RAYS_IN``
+     - RO
+     - 0
+     - accepted records
+   * - 0x024
+     - ``ENV_RAYS``
+     - RO
+     - 0
+     - accepted records with ``env``
+   * - 0x028
+     - ``UNMATCHED``
+     - RO
+     - 0
+     - records that took the default bin
+   * - 0x02C
+     - ``FULL_WAVES``
+     - RO
+     - 0
+     - waves of 32 rays
+   * - 0x030
+     - ``AGED_WAVES``
+     - RO
+     - 0
+     - waves of fewer than 32 rays
+   * - 0x034
+     - ``TEX_BATCHES``
+     - RO
+     - 0
+     - texture batches
+   * - 0x038
+     - ``COMPLETIONS``
+     - RO
+     - 0
+     - accepted completion slots, dropped ones included
+   * - 0x03C
+     - ``TOKENS``
+     - RO
+     - 0
+     - tokens sent
+   * - 0x040
+     - ``DROPPED``
+     - RO
+     - 0
+     - dropped completion slots
+   * - 0x100 + 4i
+     - ``BIN_TABLE[i]``, i = 0 to 31
+     - RW
+     - 0
+     - bit 31 ``valid``; bits 20:16 ``bin``; bits 14:12 ``layout``; bits 9:0 ``shader``
+   * - 0x200 + 4b
+     - ``AGE_LIMIT[b]``, b = 0 to ``N_BINS`` - 1
+     - RW
+     - 1024
+     - bits 14:0, cycles
+
+Counters are 32 bits and wrap. A counter read during traffic returns its value at some
+cycle during the access.
+
+
+Resets
+------
+
+Each domain has its own reset, active low. The collector samples each reset pin with two
+flip-flops of its own clock, so its logic enters and leaves reset two rising edges after
+the pin changes, on a clock edge in both directions. The clocks must run during reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``core_rst_n``
+     - 8 rising edges of ``core_clk``
+   * - ``fab_rst_n``
+     - 8 rising edges of ``fab_clk``
+
+A reset of the core domain alone:
+
+- drops ``ing0_ready``, ``ing1_ready``, ``cmpl_ready``, ``disp_valid``, ``tex_valid`` and
+  ``sb_valid`` at the edge at which the logic enters reset, so no transfer happens from that
+  edge until the logic has left reset;
+- discards every held ray, entry, completion and open wave, and returns every register
+  to its reset value;
+- ends an AHB access that is waiting on the core domain with ERROR, and answers every
+  access while the core domain is in reset with ERROR.
+
+A reset of the fabric domain alone:
+
+- holds ``ahb_hreadyout`` low while the fabric logic is in reset;
+- leaves the core domain running with its configuration and counters;
+- ends with ERROR, after release, an access whose address phase was accepted during the
+  reset or that the reset interrupted. Such an access may or may not have taken effect.
+
+After either reset ends, the first access or transfer may come in the first cycle in
+which the port is ready.
