@@ -192,3 +192,154 @@ computed at its first beat, and leaves as consecutive beats of two rays.
 
 On an idle collector a ray accepted at edge a is readable at a + 11, is eligible at a + 12
 with an age limit of 0, is picked at a + 15 and is requested (R0) at a + 16.
+
+
+Sizes
+-----
+
+.. list-table:: Ring depth by bin count
+   :header-rows: 1
+
+   * - ``N_BINS``
+     - rows per bin R = floor(256 / N_BINS)
+     - ring depth 16R
+     - rows used of 256
+   * - 16
+     - 16
+     - 256
+     - 256
+   * - 24
+     - 10
+     - 160
+     - 240
+   * - 32
+     - 8
+     - 128
+     - 256
+
+At 24 bins, 16 rows of every bank stay unused. Taking R as the integer quotient keeps
+the rings of two bins apart: with a ring depth of 4096 / 24 (170 entries), bin 0's entry
+162 and bin 1's entry 0 would both fall on bank 2, row 10.
+
+The macros take 24,438 um2:
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 16
+     - 22,471.7
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2
+     - 1,404.5
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2
+     - 561.8
+
+With an estimated 9,500 um2 of standard cells and the starting utilization of 48%
+((macros + cells) / core), the core needs (24,438 + 9,500) / 0.48 = 70,700 um2. A strip
+of 4:1 gives about 532 x 133 um. The outline is fixed at RTL freeze from the measured
+cell area.
+
+
+Floorplan
+---------
+
+The banks stand in a row along the north edge as eight pairs. Pair p holds the even bank
+2p and the odd bank 2p + 1, back to back and mirrored so that both pin edges (the macros'
+pins are all on one edge, on M4) face a shared 18 um channel in which the two bank slices
+are placed. Pairs 0 to 3 lie west of a 40 um central gap and pairs 4 to 7 east of it, so
+a pair is 2 x 16.72 + 18 = 51.4 um wide and each half 206 um. The ingress pins and input
+registers sit in the central gap, so no bus crosses a macro before its first register.
+
+A channel of about 45 um runs along the south edge under the bank row. Ingress, numbering,
+the wave builder and the read join (R4) sit at its centre, the dispatch queue and output
+registers under the south pins, and the completion tracker with its two register files just
+off the centre. The coalescer's two SRAMs stand at the east end of the row near the texture
+pins, and the AHB slave, the synchronizers, the reset logic and the clock entry at the west
+end.
+
+Macros block M1 to M4. Buses run east and west on M6 over the bank row, pins escape on M4
+and M5, and M7 takes the vertical hops. Signal routing stops at M7; M8 and M9 carry the
+supply mesh.
+
+.. list-table:: Bus wires along the bank row
+   :header-rows: 1
+
+   * - bus
+     - west half
+     - east half
+   * - two write buses (valid, bank, row, 128-bit record)
+     - 282
+     - 282
+   * - read request, even and odd (valid, pair, row)
+     - 24
+     - 24
+   * - write-queue pops
+     - 8
+     - 8
+   * - read chains, even and odd (128 bits each)
+     - 256
+     - 256
+   * - lookup entries and octant credits to the coalescer
+     - 0
+     - 143
+   * - total
+     - 570
+     - 713
+
+The bank row is 84 um tall, which gives 1,312 M6 tracks at the 64 nm pitch, or about 1,090
+after the supply straps. The east half then uses 65% of its M6 tracks. Sending all eight
+reads of a half to a selection at the centre would instead bring 1,024 read wires plus the
+write buses into the innermost pair, more than the row has, which is why each slice ORs its
+record into a chain.
+
+The farthest bank pair lies about 225 um from the centre. Each of R0 to R1 and R3 to R4
+carries that distance alone in its own cycle, with no logic beyond a 3-bit compare and the
+chain's OR gates.
+
+
+Clocks
+------
+
+``core_clk`` (943 ps) enters at the west edge and runs as a trunk east along the south
+channel to the centre, and from there fans out by bank pair. ``fab_clk`` (2.0 ns) stays in
+the west end. The two clocks are asynchronous. Every crossing goes through ``rtc_sync``
+(the register-access toggles and the core reset seen by the fabric side) or is held stable
+while a synchronized toggle qualifies it (the register address, data and read data). The
+crossings are bounded by ``set_max_delay -ignore_clock_latency`` of 943 ps with
+``set_false_path -hold``, and there are no clock groups.
+
+The SRAMs sample their address and data 50 ps after the edge (input hold of the Liberty
+view, at every corner). Their clock pins are therefore fed ahead of the slice registers
+that drive them, so the hold is met by skew and not by delay cells. The capture path from
+the SRAM has several hundred picoseconds to spare (218 ps access, 240 ps with the 10% derate
+of a typical-only view), so it can take the early launch. A 60 ps early clock at the slow
+corner shrinks to about 15 ps of margin at the fast corner, so the skew is set from the
+fast corner.
+
+Clock gates are ``rtc_clock_gate`` instances (ICGx1 with the test enable on ``scan_en``)
+on the wide payload registers that load under an enable.
+
+
+Resets and scan
+---------------
+
+Each domain samples its reset pin with two flip-flops of its own clock in
+``rtc_reset_sync``. Assertion and release are both synchronous, so the internal reset and
+the gating of every ready and valid output change on the same clock edge, and a neighbour
+never sees a port change in the middle of its cycle. In ``test_mode`` the synchronizer is
+bypassed and the pin drives the reset directly. No flip-flop has an asynchronous reset, so
+every flip-flop has a scan twin.
+
+Full scan uses sixteen chains, 14 on ``core_clk`` and 2 on ``fab_clk``. Chains never mix
+domains and never end on a synchronizer's first stage. ASAP7 scan flip-flops have only an
+inverted output (``QN``), so a chain inverts at every flip-flop; the shift simulation
+accounts for the parity of each chain.
