@@ -1,0 +1,191 @@
+// Bank slice
+
+module rtc_bank_slice #(
+  parameter BANK = 0
+) (
+  input          clk,
+  input          reset,
+  input          scan_en,
+  input          wr0_valid,
+  input  [3:0]   wr0_bank,
+  input  [7:0]   wr0_row,
+  input  [127:0] wr0_data,
+  input          wr1_valid,
+  input  [3:0]   wr1_bank,
+  input  [7:0]   wr1_row,
+  input  [127:0] wr1_data,
+  output         pop,
+  input          rd_valid,
+  input  [2:0]   rd_pair,
+  input  [7:0]   rd_row,
+  input  [127:0] chain_in,
+  output [127:0] chain_out
+);
+
+  localparam logic [3:0] BANK_ID = 4'(BANK);
+  localparam logic [2:0] PAIR_ID = BANK_ID[3:1];
+
+  // Write queue
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [2:0] queue_count;
+  logic [7:0] entry_row [4];
+  logic [127:0] entry_data [4];
+
+  logic take0;
+  logic take1;
+  logic [1:0] tail1;
+
+  assign take0 = wr0_valid && (wr0_bank == BANK_ID);
+  assign take1 = wr1_valid && (wr1_bank == BANK_ID);
+  assign tail1 = queue_tail + 2'(take0);
+
+  // Select R1 operation
+  logic read_hit;
+  logic write_go;
+
+  assign read_hit = rd_valid && (rd_pair == PAIR_ID);
+  assign write_go = !read_hit && (queue_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      queue_head <= queue_head + 2'(write_go);
+      queue_tail <= queue_tail + 2'(take0) + 2'(take1);
+      queue_count <= queue_count + 3'(take0) + 3'(take1) - 3'(write_go);
+    end
+  end
+
+  // Load queue entries
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic load0;
+    logic load1;
+    logic entry_clk;
+    logic [7:0] row;
+    logic [127:0] data;
+
+    assign load0 = take0 && (queue_tail == 2'(i));
+    assign load1 = take1 && (tail1 == 2'(i));
+
+    rtc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load0 || load1),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      row <= load0 ? wr0_row : wr1_row;
+      data <= load0 ? wr0_data : wr1_data;
+    end
+
+    assign entry_row[i] = row;
+    assign entry_data[i] = data;
+  end
+
+  // Address register R1
+  logic r1_ce;
+  logic r1_we;
+  logic [7:0] r1_addr;
+  logic [127:0] r1_wdata;
+  logic wdata_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r1_ce <= 1'b0;
+      r1_we <= 1'b0;
+    end else begin
+      r1_ce <= read_hit || write_go;
+      r1_we <= write_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r1_addr <= read_hit ? rd_row : entry_row[queue_head];
+  end
+
+  // Load write data whenever the queue holds a record. This keeps the long R0 wires
+  // off the gate enable, and a load under a winning read is harmless.
+  rtc_clock_gate u_gate_wdata (
+    .clk     (clk),
+    .enable  (queue_count != 3'd0),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    r1_wdata <= entry_data[queue_head];
+  end
+
+  assign pop = r1_we;
+
+  // Bank SRAM
+  logic [127:0] sram_rdata;
+
+  rtc_sram_256x128 u_sram (
+    .clk   (clk),
+    .ce    (r1_ce),
+    .we    (r1_we),
+    .addr  (r1_addr),
+    .wdata (r1_wdata),
+    .rdata (sram_rdata)
+  );
+
+  // Capture register R3
+  logic sram_read;
+  logic r3_valid;
+  logic [127:0] r3_data;
+  logic capture_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sram_read <= 1'b0;
+      r3_valid <= 1'b0;
+    end else begin
+      sram_read <= r1_ce && !r1_we;
+      r3_valid <= sram_read;
+    end
+  end
+
+  rtc_clock_gate u_gate_capture (
+    .clk     (clk),
+    .enable  (sram_read),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    r3_data <= sram_rdata;
+  end
+
+  assign chain_out = chain_in | (r3_data & {128{r3_valid}});
+
+  // Check queue room and read hazards
+  logic [3:0] queue_after;
+  logic [3:0] entry_live;
+  logic [3:0] queued_match;
+
+  assign queue_after = 4'(queue_count) + 4'(take0) + 4'(take1) - 4'(write_go);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      entry_live[i] = 3'(2'(i - int'(queue_head))) < queue_count;
+      queued_match[i] = entry_live[i] && (entry_row[i] == rd_row);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      queue_room: assert (queue_after <= 4'd4);
+      if (read_hit) begin
+        read_after_queue: assert (queued_match == 4'd0);
+        read_after_bus: assert (!(take0 && wr0_row == rd_row) && !(take1 && wr1_row == rd_row));
+        read_after_write: assert (!(r1_we && r1_addr == rd_row));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,654 @@
+// Sequence numbering and write issue
+
+module rtc_numbering #(
+  parameter N_BINS = 32
+) (
+  input          clk,
+  input          reset,
+  input          scan_en,
+  input          in0_valid,
+  input  [127:0] in0_data,
+  input  [4:0]   in0_bin,
+  input          in1_valid,
+  input  [127:0] in1_data,
+  input  [4:0]   in1_bin,
+  output         space,
+  output         wr0_valid,
+  output [3:0]   wr0_bank,
+  output [7:0]   wr0_row,
+  output [127:0] wr0_data,
+  output         wr1_valid,
+  output [3:0]   wr1_bank,
+  output [7:0]   wr1_row,
+  output [127:0] wr1_data,
+  input  [15:0]  bank_pop,
+  output         issue0_valid,
+  output [4:0]   issue0_bin,
+  output         issue1_valid,
+  output [4:0]   issue1_bin,
+  input          read_valid,
+  input  [4:0]   read_bin,
+  input  [1:0]   read_count,
+  output         env0_valid,
+  output [2:0]   env0_octant,
+  output [63:0]  env0_entry,
+  output         env1_valid,
+  output [2:0]   env1_octant,
+  output [63:0]  env1_entry,
+  input          env_space,
+  input          env_free_valid,
+  input  [2:0]   env_free_octant,
+  input  [1:0]   env_free_count,
+  output         open0_valid,
+  output [7:0]   open0_wave,
+  output         open1_valid,
+  output [7:0]   open1_wave,
+  output         last0_valid,
+  output [7:0]   last0_wave,
+  output [4:0]   last0_seq,
+  output         last1_valid,
+  output [7:0]   last1_wave,
+  output [4:0]   last1_seq,
+  output [1:0]   count_rays,
+  output [1:0]   count_env,
+  input          in0_unmatched,
+  input          in1_unmatched,
+  output [1:0]   count_unmatched,
+  output         empty
+);
+
+  localparam int R = 256 / N_BINS;
+  localparam int DEPTH = 16 * R;
+  localparam int OCC_BITS = (DEPTH > 255) ? 9 : 8;
+  localparam int INDEX_BITS = (N_BINS > 16) ? 5 : 4;
+  localparam int QUEUE_PAIRS = 8;
+  localparam int BANK_CREDITS = 4;
+  localparam int OCTANT_CREDITS = 64;
+
+  typedef struct packed {
+    logic         same_bank;
+    logic         same_bin;
+    logic         same_octant;
+    logic [4:0]   bin0;
+    logic [4:0]   bin1;
+    logic [3:0]   bank0;
+    logic [3:0]   bank1;
+    logic [7:0]   row0;
+    logic [7:0]   row1;
+    logic [127:0] record0;
+    logic [127:0] record1;
+  } pair_t;
+
+  // Fold table bin below N_BINS
+  // One subtraction is enough because N_BINS is at least 16.
+  function automatic logic [4:0] fold_bin(input logic [4:0] bin);
+    logic [5:0] wide;
+    wide = {1'b0, bin};
+    if (wide >= 6'(N_BINS)) begin
+      wide = wide - 6'(N_BINS);
+    end
+    return wide[4:0];
+  endfunction
+
+  // Step ring slot with wrap at DEPTH
+  function automatic logic [7:0] step_slot(input logic [7:0] slot, input logic [1:0] step);
+    logic [8:0] sum;
+    sum = {1'b0, slot} + {7'd0, step};
+    if (sum >= 9'(DEPTH)) begin
+      sum = sum - 9'(DEPTH);
+    end
+    return sum[7:0];
+  endfunction
+
+  // Split stage 1 fields
+  logic [7:0] wave0;
+  logic [7:0] wave1;
+  logic last0;
+  logic last1;
+  logic same_wave;
+
+  assign wave0 = in0_data[127:120];
+  assign wave1 = in1_data[127:120];
+  assign last0 = in0_data[109];
+  assign last1 = in1_data[109];
+  assign same_wave = in0_valid && in1_valid && wave0 == wave1;
+
+  // Declare stage 2 register
+  logic [1:0] s2_valid;
+  pair_t s2_pair;
+  logic [1:0] s2_unmatched;
+  logic [1:0] s2_open;
+  logic [1:0] s2_last;
+
+  // Write back sequence counts
+  // Write counts back from the stage 2 register one cycle later and forward
+  // them to a stage 1 record of the same wave. This keeps the 256-way read
+  // and the 256-way write in separate cycles.
+  logic [4:0] wave_count [256];
+  logic [255:0] wave_open;
+  logic [7:0] written_wave0;
+  logic [7:0] written_wave1;
+  logic [4:0] written_count0;
+  logic [4:0] written_count1;
+  logic [4:0] carried_count0;
+  logic [4:0] carried_count1;
+
+  assign written_wave0 = s2_pair.record0[127:120];
+  assign written_wave1 = s2_pair.record1[127:120];
+  assign written_count0 = s2_pair.record0[119:115] + 5'd1;
+  assign written_count1 = s2_pair.record1[119:115] + 5'd1;
+  assign carried_count0 = s2_last[0] ? 5'd0 : written_count0;
+  assign carried_count1 = s2_last[1] ? 5'd0 : written_count1;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 256; w++) begin
+      if (s2_valid[1] && written_wave1 == 8'(w)) begin
+        wave_count[w] <= written_count1;
+      end else if (s2_valid[0] && written_wave0 == 8'(w)) begin
+        wave_count[w] <= written_count0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wave_open <= '0;
+    end else begin
+      for (int w = 0; w < 256; w++) begin
+        if (s2_valid[1] && written_wave1 == 8'(w)) begin
+          wave_open[w] <= !s2_last[1];
+        end else if (s2_valid[0] && written_wave0 == 8'(w)) begin
+          wave_open[w] <= !s2_last[0];
+        end
+      end
+    end
+  end
+
+  // Read counts of both waves
+  logic [4:0] stored0;
+  logic [4:0] stored1;
+  logic [4:0] current0;
+  logic [4:0] current1;
+
+  assign stored0 = wave_open[wave0] ? wave_count[wave0] : 5'd0;
+  assign stored1 = wave_open[wave1] ? wave_count[wave1] : 5'd0;
+
+  always_comb begin
+    if (s2_valid[1] && written_wave1 == wave0) begin
+      current0 = carried_count1;
+    end else if (s2_valid[0] && written_wave0 == wave0) begin
+      current0 = carried_count0;
+    end else begin
+      current0 = stored0;
+    end
+    if (s2_valid[1] && written_wave1 == wave1) begin
+      current1 = carried_count1;
+    end else if (s2_valid[0] && written_wave0 == wave1) begin
+      current1 = carried_count0;
+    end else begin
+      current1 = stored1;
+    end
+  end
+
+  // Number both records
+  logic [4:0] seq0;
+  logic [4:0] seq1;
+
+  assign seq0 = current0;
+  assign seq1 = same_wave ? current0 + 5'd1 : current1;
+
+  // Derive bank and row at each tail
+  logic [7:0] tail [N_BINS];
+  logic [7:0] tail_plus1 [N_BINS];
+  logic [7:0] tail_plus2 [N_BINS];
+  logic [3:0] tail_bank [N_BINS];
+  logic [7:0] tail_row [N_BINS];
+  logic [3:0] next_bank [N_BINS];
+  logic [7:0] next_row [N_BINS];
+
+  always_comb begin
+    for (int b = 0; b < N_BINS; b++) begin
+      tail_plus1[b] = step_slot(tail[b], 2'd1);
+      tail_plus2[b] = step_slot(tail[b], 2'd2);
+      tail_bank[b] = tail[b][3:0] + 4'(2 * b);
+      tail_row[b] = 8'(b * R) + {4'd0, tail[b][7:4]};
+      next_bank[b] = tail_bank[b] + 4'd1;
+      next_row[b] = 8'(b * R) + {4'd0, tail_plus1[b][7:4]};
+    end
+  end
+
+  // Place both records in their rings
+  logic [4:0] bin0;
+  logic [4:0] bin1;
+  logic same_bin;
+  logic [N_BINS-1:0] bin_hit0;
+  logic [N_BINS-1:0] bin_hit1;
+
+  assign bin0 = fold_bin(in0_bin);
+  assign bin1 = fold_bin(in1_bin);
+  assign same_bin = in0_valid && in1_valid && bin0 == bin1;
+
+  always_comb begin
+    for (int b = 0; b < N_BINS; b++) begin
+      bin_hit0[b] = in0_valid && bin0 == 5'(b);
+      bin_hit1[b] = in1_valid && bin1 == 5'(b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int b = 0; b < N_BINS; b++) begin
+        tail[b] <= 8'd0;
+      end
+    end else begin
+      for (int b = 0; b < N_BINS; b++) begin
+        if (bin_hit0[b] && bin_hit1[b]) begin
+          tail[b] <= tail_plus2[b];
+        end else if (bin_hit0[b] || bin_hit1[b]) begin
+          tail[b] <= tail_plus1[b];
+        end
+      end
+    end
+  end
+
+  // Build the numbered pair
+  logic [INDEX_BITS-1:0] index0;
+  logic [INDEX_BITS-1:0] index1;
+  pair_t stage2_next;
+
+  assign index0 = bin0[INDEX_BITS-1:0];
+  assign index1 = bin1[INDEX_BITS-1:0];
+
+  always_comb begin
+    stage2_next.same_bin = same_bin;
+    stage2_next.same_bank = in0_valid && in1_valid && !same_bin && tail_bank[index0] == tail_bank[index1];
+    stage2_next.same_octant = in0_valid && in1_valid && in0_data[108] && in1_data[108]
+                           && in0_data[94:92] == in1_data[94:92];
+    stage2_next.bin0 = bin0;
+    stage2_next.bin1 = bin1;
+    stage2_next.bank0 = tail_bank[index0];
+    stage2_next.row0 = tail_row[index0];
+    stage2_next.bank1 = same_bin ? next_bank[index1] : tail_bank[index1];
+    stage2_next.row1 = same_bin ? next_row[index1] : tail_row[index1];
+    stage2_next.record0 = {wave0, seq0, in0_data[114:0]};
+    stage2_next.record1 = {wave1, seq1, in1_data[114:0]};
+  end
+
+  // Load stage 2 register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s2_valid <= 2'b00;
+      s2_open <= 2'b00;
+      s2_last <= 2'b00;
+    end else begin
+      s2_valid <= {in1_valid, in0_valid};
+      s2_open[0] <= in0_valid && seq0 == 5'd0;
+      s2_open[1] <= in1_valid && (same_wave ? current0 == 5'd31 : current1 == 5'd0);
+      s2_last[0] <= in0_valid && last0;
+      s2_last[1] <= in1_valid && last1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_pair <= stage2_next;
+    s2_unmatched <= {in1_unmatched, in0_unmatched};
+  end
+
+  // Drive tracker events and counts
+  assign open0_valid = s2_open[0];
+  assign open0_wave = s2_pair.record0[127:120];
+  assign open1_valid = s2_open[1];
+  assign open1_wave = s2_pair.record1[127:120];
+  assign last0_valid = s2_last[0];
+  assign last0_wave = s2_pair.record0[127:120];
+  assign last0_seq = s2_pair.record0[119:115];
+  assign last1_valid = s2_last[1];
+  assign last1_wave = s2_pair.record1[127:120];
+  assign last1_seq = s2_pair.record1[119:115];
+
+  assign count_rays = 2'(s2_valid[0]) + 2'(s2_valid[1]);
+  assign count_env = 2'(s2_valid[0] && s2_pair.record0[108]) + 2'(s2_valid[1] && s2_pair.record1[108]);
+  assign count_unmatched = 2'(s2_valid[0] && s2_unmatched[0]) + 2'(s2_valid[1] && s2_unmatched[1]);
+
+  // Hold post-numbering queue
+  // Use one-hot slots to keep the head select a flat AND-OR.
+  logic [QUEUE_PAIRS-1:0] read_slot;
+  logic [QUEUE_PAIRS-1:0] write_slot;
+  logic [3:0] queue_count;
+  logic queue_empty;
+  logic [1:0] queue_valid [QUEUE_PAIRS];
+  pair_t queue_pair [QUEUE_PAIRS];
+
+  // Write the entry at write_slot whenever stage 2 holds a pair. A pair that
+  // bypasses the queue leaves write_slot in place, which keeps issue out of
+  // the clock gate enable.
+  for (genvar i = 0; i < QUEUE_PAIRS; i++) begin : g_entry
+    logic entry_clk;
+    logic [1:0] entry_valid;
+    pair_t entry_pair;
+
+    rtc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((s2_valid != 2'b00) && write_slot[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_valid <= s2_valid;
+      entry_pair <= s2_pair;
+    end
+
+    assign queue_valid[i] = entry_valid;
+    assign queue_pair[i] = entry_pair;
+  end
+
+  // Select head pair
+  logic [1:0] head_valid;
+  pair_t head;
+  logic [1:0] head_env;
+  logic [2:0] head_octant0;
+  logic [2:0] head_octant1;
+
+  always_comb begin
+    head_valid = queue_empty ? s2_valid : 2'b00;
+    head = queue_empty ? s2_pair : '0;
+    for (int i = 0; i < QUEUE_PAIRS; i++) begin
+      if (read_slot[i] && !queue_empty) begin
+        head_valid = head_valid | queue_valid[i];
+        head = head | queue_pair[i];
+      end
+    end
+  end
+
+  assign head_env[0] = head_valid[0] && head.record0[108];
+  assign head_env[1] = head_valid[1] && head.record1[108];
+  assign head_octant0 = head.record0[94:92];
+  assign head_octant1 = head.record1[94:92];
+
+  // Flag free room per counter
+  logic [2:0] bank_credit [16];
+  logic [OCC_BITS-1:0] occupancy [N_BINS];
+  logic [6:0] octant_credit [8];
+  logic [15:0] bank_one;
+  logic [15:0] bank_two;
+  logic [N_BINS-1:0] room_one;
+  logic [N_BINS-1:0] room_two;
+  logic [7:0] octant_one;
+  logic [7:0] octant_two;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      bank_one[j] = bank_credit[j] != 3'd0;
+      bank_two[j] = bank_credit[j] >= 3'd2;
+    end
+    for (int b = 0; b < N_BINS; b++) begin
+      room_one[b] = occupancy[b] < OCC_BITS'(DEPTH);
+      room_two[b] = occupancy[b] < OCC_BITS'(DEPTH - 1);
+    end
+    for (int o = 0; o < 8; o++) begin
+      octant_one[o] = octant_credit[o] != 7'd0;
+      octant_two[o] = octant_credit[o] >= 7'd2;
+    end
+  end
+
+  // Check room for the head pair
+  logic [INDEX_BITS-1:0] head_index0;
+  logic [INDEX_BITS-1:0] head_index1;
+  logic fit0;
+  logic fit1;
+  logic env_fit;
+  logic issue;
+
+  assign head_index0 = head.bin0[INDEX_BITS-1:0];
+  assign head_index1 = head.bin1[INDEX_BITS-1:0];
+
+  always_comb begin
+    fit0 = (head.same_bank ? bank_two[head.bank0] : bank_one[head.bank0])
+        && (head.same_bin ? room_two[head_index0] : room_one[head_index0]);
+    fit1 = (head.same_bank ? bank_two[head.bank1] : bank_one[head.bank1])
+        && (head.same_bin ? room_two[head_index1] : room_one[head_index1]);
+    env_fit = (head_env == 2'b00 || env_space)
+           && (!head_env[0] || (head.same_octant ? octant_two[head_octant0] : octant_one[head_octant0]))
+           && (!head_env[1] || (head.same_octant ? octant_two[head_octant1] : octant_one[head_octant1]));
+    issue = head_valid != 2'b00
+         && (!head_valid[0] || fit0)
+         && (!head_valid[1] || fit1)
+         && env_fit;
+  end
+
+  // Advance queue slots
+  logic push;
+  logic pop;
+  logic [3:0] count_next;
+
+  assign push = s2_valid != 2'b00 && !(queue_empty && issue);
+  assign pop = !queue_empty && issue;
+  assign count_next = queue_count + 4'(push) - 4'(pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_slot <= QUEUE_PAIRS'(1);
+      write_slot <= QUEUE_PAIRS'(1);
+      queue_count <= 4'd0;
+      queue_empty <= 1'b1;
+    end else begin
+      if (pop) begin
+        read_slot <= {read_slot[QUEUE_PAIRS-2:0], read_slot[QUEUE_PAIRS-1]};
+      end
+      if (push) begin
+        write_slot <= {write_slot[QUEUE_PAIRS-2:0], write_slot[QUEUE_PAIRS-1]};
+      end
+      queue_count <= count_next;
+      queue_empty <= count_next == 4'd0;
+    end
+  end
+
+  // Compute head demand per counter
+  // Form both candidate values from the head alone and let issue pick one,
+  // to keep issue the last input of every update.
+  logic [1:0] bank_need [16];
+  logic [1:0] ring_need [N_BINS];
+  logic [1:0] octant_need [8];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      bank_need[j] = 2'(head_valid[0] && head.bank0 == 4'(j)) + 2'(head_valid[1] && head.bank1 == 4'(j));
+    end
+    for (int b = 0; b < N_BINS; b++) begin
+      ring_need[b] = 2'(head_valid[0] && head.bin0 == 5'(b)) + 2'(head_valid[1] && head.bin1 == 5'(b));
+    end
+    for (int o = 0; o < 8; o++) begin
+      octant_need[o] = 2'(head_env[0] && head_octant0 == 3'(o)) + 2'(head_env[1] && head_octant1 == 3'(o));
+    end
+  end
+
+  // Update bank credits
+  logic [2:0] bank_returned [16];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      bank_returned[j] = bank_credit[j] + 3'(bank_pop[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 16; j++) begin
+      if (reset) begin
+        bank_credit[j] <= 3'(BANK_CREDITS);
+      end else if (issue) begin
+        bank_credit[j] <= bank_returned[j] - 3'(bank_need[j]);
+      end else begin
+        bank_credit[j] <= bank_returned[j];
+      end
+    end
+  end
+
+  // Update ring occupancy
+  logic [1:0] ring_release [N_BINS];
+  logic [OCC_BITS-1:0] ring_left [N_BINS];
+
+  always_comb begin
+    for (int b = 0; b < N_BINS; b++) begin
+      ring_release[b] = (read_valid && read_bin == 5'(b)) ? read_count : 2'd0;
+      ring_left[b] = occupancy[b] - OCC_BITS'(ring_release[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < N_BINS; b++) begin
+      if (reset) begin
+        occupancy[b] <= '0;
+      end else if (issue) begin
+        occupancy[b] <= ring_left[b] + OCC_BITS'(ring_need[b]);
+      end else begin
+        occupancy[b] <= ring_left[b];
+      end
+    end
+  end
+
+  // Update octant credits
+  logic [6:0] octant_returned [8];
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      octant_returned[o] = octant_credit[o];
+      if (env_free_valid && env_free_octant == 3'(o)) begin
+        octant_returned[o] = octant_credit[o] + 7'(env_free_count);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 8; o++) begin
+      if (reset) begin
+        octant_credit[o] <= 7'(OCTANT_CREDITS);
+      end else if (issue) begin
+        octant_credit[o] <= octant_returned[o] - 7'(octant_need[o]);
+      end else begin
+        octant_credit[o] <= octant_returned[o];
+      end
+    end
+  end
+
+  // Load stage 3 register W
+  // Load the payload every cycle and gate only the valid bits with issue.
+  logic [1:0] w_valid;
+  logic [1:0] w_env;
+  logic [127:0] w_record0;
+  logic [127:0] w_record1;
+  logic [4:0] w_bin0;
+  logic [4:0] w_bin1;
+  logic [3:0] w_bank0;
+  logic [3:0] w_bank1;
+  logic [7:0] w_row0;
+  logic [7:0] w_row1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      w_valid <= 2'b00;
+      w_env <= 2'b00;
+    end else begin
+      w_valid <= issue ? head_valid : 2'b00;
+      w_env <= issue ? head_env : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_record0 <= head.record0;
+    w_record1 <= head.record1;
+    w_bin0 <= head.bin0;
+    w_bin1 <= head.bin1;
+    w_bank0 <= head.bank0;
+    w_bank1 <= head.bank1;
+    w_row0 <= head.row0;
+    w_row1 <= head.row1;
+  end
+
+  assign wr0_valid = w_valid[0];
+  assign wr0_bank = w_bank0;
+  assign wr0_row = w_row0;
+  assign wr0_data = w_record0;
+  assign wr1_valid = w_valid[1];
+  assign wr1_bank = w_bank1;
+  assign wr1_row = w_row1;
+  assign wr1_data = w_record1;
+
+  assign issue0_valid = w_valid[0];
+  assign issue0_bin = w_bin0;
+  assign issue1_valid = w_valid[1];
+  assign issue1_bin = w_bin1;
+
+  assign env0_valid = w_env[0];
+  assign env0_octant = w_record0[94:92];
+  assign env0_entry = {w_record0[127:110], w_record0[45:0]};
+  assign env1_valid = w_env[1];
+  assign env1_octant = w_record1[94:92];
+  assign env1_entry = {w_record1[127:110], w_record1[45:0]};
+
+  // Grant ingress space
+  // Count every pair that can still reach the queue, which is stage 2, stage
+  // 1, the input registers (space two cycles back) and the ready registers
+  // (space one cycle back). Space is given only while that count is below
+  // QUEUE_PAIRS, and the queue then never overflows.
+  logic space_d1;
+  logic space_d2;
+  logic [3:0] committed;
+
+  assign committed = queue_count
+                   + 4'(s2_valid != 2'b00)
+                   + 4'(in0_valid || in1_valid)
+                   + 4'(space_d2)
+                   + 4'(space_d1);
+  assign space = committed < 4'(QUEUE_PAIRS);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      space_d1 <= 1'b0;
+      space_d2 <= 1'b0;
+    end else begin
+      space_d1 <= space;
+      space_d2 <= space_d1;
+    end
+  end
+
+  // Report idle status
+  // A record in W needs no term here because its bin occupancy counts it.
+  logic rings_empty;
+
+  always_comb begin
+    rings_empty = 1'b1;
+    for (int b = 0; b < N_BINS; b++) begin
+      if (occupancy[b] != '0) begin
+        rings_empty = 1'b0;
+      end
+    end
+  end
+
+  assign empty = s2_valid == 2'b00 && queue_empty && rings_empty;
+
+  // Check queue, wave rule and counters
+  queue_overflow: assert property (@(posedge clk) disable iff (reset)
+    !(push && !pop && queue_count == 4'(QUEUE_PAIRS)));
+
+  last_before_same_wave: assert property (@(posedge clk) disable iff (reset)
+    !(same_wave && last0));
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int b = 0; b < N_BINS; b++) begin : ring_checks
+        assert (occupancy[b] <= OCC_BITS'(DEPTH));
+        assert (OCC_BITS'(ring_release[b]) <= occupancy[b]);
+      end
+      for (int j = 0; j < 16; j++) begin : bank_checks
+        assert (!issue || 3'(bank_need[j]) <= bank_credit[j]);
+        assert (bank_credit[j] <= 3'(BANK_CREDITS));
+      end
+      for (int o = 0; o < 8; o++) begin : octant_checks
+        assert (!issue || 7'(octant_need[o]) <= octant_credit[o]);
+        assert (octant_credit[o] <= 7'(OCTANT_CREDITS));
+      end
+    end
+  end
+
+endmodule
