@@ -89,9 +89,9 @@ module rtc_bank_slice #(
   // Address register R1
   logic r1_ce;
   logic r1_we;
+  logic [1:0] r1_entry;
   logic [7:0] r1_addr;
   logic [127:0] r1_wdata;
-  logic wdata_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -105,20 +105,12 @@ module rtc_bank_slice #(
 
   always_ff @(posedge clk) begin
     r1_addr <= read_hit ? rd_row : entry_row[queue_head];
+    r1_entry <= queue_head;
   end
 
-  // Load write data whenever the queue holds a record. This keeps the long R0 wires
-  // off the gate enable, and a load under a winning read is harmless.
-  rtc_clock_gate u_gate_wdata (
-    .clk     (clk),
-    .enable  (queue_count != 3'd0),
-    .scan_en (scan_en),
-    .gclk    (wdata_clk)
-  );
-
-  always_ff @(posedge wdata_clk) begin
-    r1_wdata <= entry_data[queue_head];
-  end
+  // Drive the write data straight from the popped entry. The entry cannot be loaded
+  // again before the SRAM samples it, because its credit returns only after the pop.
+  assign r1_wdata = entry_data[r1_entry];
 
   assign pop = r1_we;
 
@@ -180,6 +172,7 @@ module rtc_bank_slice #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       queue_room: assert (queue_after <= 4'd4);
+      reload_while_popped: assert (!(write_go && ((take0 && queue_tail == queue_head) || (take1 && tail1 == queue_head))));
       if (read_hit) begin
         read_after_queue: assert (queued_match == 4'd0);
         read_after_bus: assert (!(take0 && wr0_row == rd_row) && !(take1 && wr1_row == rd_row));
