@@ -1,0 +1,48 @@
+# rtc_collector scan shift mode
+
+# Clocks. The tester drives both pins with one timing, so the two clocks are timed together in this
+# mode and the functional crossings need no exception. The resets are tester inputs, timed like the others.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagate clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold the design in scan shift, with the reset synchronizers bypassed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers, loads and derates
+source [file join [file dirname [info script]] rtc_collector.common.sdc]
+
+# Count port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fab_outside [at_mean_arrival fab_clk]
+
+# Fabric-domain ports, with scan chains 14 and 15
+set fab_in [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready fab_rst_n
+  scan_in[14] scan_in[15]}]
+set fab_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata scan_out[14] scan_out[15]}]
+set_input_delay {*}$fab_outside -max 3000 $fab_in
+set_input_delay {*}$fab_outside -min 0 $fab_in
+set_output_delay {*}$fab_outside -max 3000 $fab_out
+set_output_delay {*}$fab_outside -min 0 $fab_out
+
+# Core-domain ports
+set core_in {}
+foreach port [all_inputs -no_clocks] {
+  if {$port ni $fab_in} { lappend core_in $port }
+}
+set core_out {}
+foreach port [all_outputs] {
+  if {$port ni $fab_out} { lappend core_out $port }
+}
+set_input_delay {*}$core_outside -max 3000 $core_in
+set_input_delay {*}$core_outside -min 0 $core_in
+set_output_delay {*}$core_outside -max 3000 $core_out
+set_output_delay {*}$core_outside -min 0 $core_out

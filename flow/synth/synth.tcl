@@ -1,0 +1,123 @@
+# rtc_collector synthesis
+
+yosys -import
+
+set top rtc_collector
+set n_bins [expr {[info exists ::env(N_BINS)] ? $::env(N_BINS) : 32}]
+set synth_dir $::env(SYNTH_DIR)
+set kit_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+puts "synth: $top with N_BINS = $n_bins into $synth_dir"
+
+# Unpack the LVT slow-corner cells in a fixed order. Yosys caches the merged ABC library by the set
+# of files and not by their order, and a merge in another order left ABC without an inverter and crashed it.
+set lib_dir $::env(LIB_DIR)
+file mkdir $lib_dir
+set cell_libs {}
+foreach name {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120} {
+  set lib $lib_dir/asap7sc7p5t_$name.lib
+  if {![file exists $lib]} { exec gunzip -c $kit_libs/asap7sc7p5t_$name.lib.gz > $lib }
+  lappend cell_libs $lib
+}
+set seq_lib $kit_libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+lappend cell_libs $seq_lib
+set macro_libs [lmap name {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} { string cat $kit_libs/$name.lib }]
+
+# Read cells and macros as black boxes
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -lib $lib
+}
+
+# Read the RTL
+puts "synth: reading [llength $::env(RTL_FILES)] files"
+read_slang --top $top -G N_BINS=$n_bins --ignore-assertions -j 3 {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Count the clock gates that the RTL instantiates
+set gate_list [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_L]
+set clock_gates [regexp -all -line {\S+} $gate_list]
+puts "synth: $clock_gates clock gates in the RTL"
+
+# Flatten and map to generic gates
+synth -top $top -flatten -nofsm -run :fine
+synth -top $top -nofsm -noabc -run fine:check
+opt_clean -purge
+
+# Name each flop after the register it holds, so that equivalence checks can pair them.
+splitnets
+yosys rename -wire t:*DFF*
+
+# DFFHQx4 has no scan twin and no flop may have an asynchronous reset.
+dfflibmap -liberty $seq_lib -dont_use DFFHQx4_ASAP7_75t_L -dont_use DFFASRHQNx1_ASAP7_75t_L
+opt
+
+# Load each ABC output with four BUFx2 inputs
+set constraints $synth_dir/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $file "set_load 3.898"
+close $file
+
+# ABC hangs when TERM is unset, so give it one.
+if {![info exists ::env(TERM)] || $::env(TERM) eq ""} { set ::env(TERM) dumb }
+
+# Map the logic for delay
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+abc -script [file dirname [file normalize [info script]]]/abc.script -constr $constraints \
+  {*}[concat {*}[lmap lib $cell_libs {list -liberty $lib}]] \
+  {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
+opt_clean -purge
+
+# Tie constants and buffer feed-throughs
+setundef -zero
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+splitnets
+opt_clean -purge
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Check that every clock gate survived and all is mapped
+select -assert-count $clock_gates t:ICGx1_ASAP7_75t_L
+tee -o $synth_dir/check.txt check -mapped -assert
+
+# Write the netlist
+write_verilog -noattr -noexpr -nohex -nodec $synth_dir/$top.v
+
+# Count cells by class
+set area_report [tee -q -s result.string -o $synth_dir/stat_full.txt stat {*}[concat {*}[lmap lib [concat $cell_libs $macro_libs] {list -liberty $lib}]]]
+set chip_area 0
+regexp {Chip area for module '\\rtc_collector': ([0-9.]+)} $area_report -> chip_area
+set counts {}
+foreach line [split [tee -q -s result.string stat -top $top] "\n"] {
+  if {[regexp {^\s+(\d+)\s+(\S+_ASAP7_75t_\S+|fake\S+)\s*$} $line -> number cell]} {
+    dict incr counts $cell $number
+  }
+}
+
+proc class_of {cell} {
+  foreach {pattern class} {
+    DFF* "flip-flops" ICG* "clock gates" fake* "SRAM macros" BUF* "buffers" HB* "buffers"
+    INV* "inverters" TIE* "tie cells"
+  } {
+    if {[string match $pattern $cell]} { return $class }
+  }
+  return "other logic"
+}
+
+set classes {"flip-flops" 0 "clock gates" 0 "other logic" 0 "inverters" 0 "buffers" 0 "tie cells" 0 "SRAM macros" 0}
+dict for {cell number} $counts { dict incr classes [class_of $cell] $number }
+set standard [expr {[tcl::mathop::+ {*}[dict values $classes]] - [dict get $classes "SRAM macros"]}]
+
+# Write the cell count
+set file [open $synth_dir/stat.txt w]
+puts $file "rtc_collector synthesis, N_BINS = $n_bins, ASAP7 LVT at the SS corner"
+puts $file ""
+puts $file [format "%-16s %8d" "standard cells" $standard]
+dict for {class number} $classes {
+  puts $file [format "%-16s %8d" $class $number]
+}
+puts $file [format "%-16s %8.0f um2, macros included" "area" $chip_area]
+puts $file ""
+foreach cell [lsort [dict keys $counts]] {
+  puts $file [format "%-32s %8d" $cell [dict get $counts $cell]]
+}
+close $file
+puts "synth: $standard standard cells, [dict get $classes flip-flops] flip-flops, $clock_gates clock gates"
