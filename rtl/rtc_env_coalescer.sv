@@ -622,7 +622,7 @@ module rtc_env_coalescer (
     out_beat <= skid_empty ? incoming : skid_beat[skid_head];
   end
 
-  assign tex_valid = out_valid;
+  assign tex_valid = out_valid && !reset;
   assign tex_data = out_beat.data;
   assign tex_slot_valid = out_beat.slot_valid;
   assign tex_first = out_beat.first;

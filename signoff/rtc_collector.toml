@@ -1,0 +1,71 @@
+# rtc_collector sign-off configuration. The specification's limits are in the included file.
+
+include = "signoff/rtc_collector.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rtc_collector/synth/rtc_collector.v"
+odb = "build/rtc_collector/final.odb"
+gds = "build/rtc_collector/final.gds"
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit's model of this register file has other ports than its LEF and Liberty view.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rtc_collector.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtc_collector.shift.sdc"]
+
+# Register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_toggle", "ack_toggle"]
+reason = "Each register access is a toggle request from the fabric side and a toggle acknowledge from the core side. Each toggle enters the other domain through a two-flop rtc_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_write", "req_addr", "req_wdata"]
+reason = "The fabric side holds the write flag, address and write data from the request toggle until the acknowledge. The core side loads them only when its synchronized request toggle changes."
+
+[[crossing]]
+scheme = "qualified"
+from = ["ack_error", "ack_rdata"]
+reason = "The core side sets the error flag and read data together with the acknowledge toggle and holds them until the next request. The fabric side loads them only when its synchronized acknowledge toggle changes."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second_stage"]
+reason = "The fabric side answers ERROR while the core domain is in reset. It sees the core reset through a two-flop rtc_sync."
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "Both reset pins are asynchronous. In functional mode each reaches only the first flop of the two-flop rtc_reset_sync of its own clock."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "In test mode the tester drives each reset pin straight into its domain, bypassing the synchronizer, and times it with the shift clock."
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops and chains are inserted after synthesis. The RTL ties scan_out low and leaves scan_in unread, so both are compared in functional mode only."
