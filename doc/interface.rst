@@ -332,7 +332,9 @@ default bin (register ``DEFAULT_BIN``) and is counted as unmatched. Bin numbers 
 modulo ``N_BINS``. Every record is binned and dispatched, with or without ``env``.
 
 Each bin holds its rays in a ring of ``16 x floor(256 / N_BINS)`` entries (128 at 32 bins,
-160 at 24, 256 at 16). Rays of a bin leave in the order in which they were accepted.
+160 at 24, 256 at 16). The collector is built with ``N_BINS`` = 16, so it has 16 bins of
+256 entries, and bin table entries name bins modulo 16. Rays of a bin leave in the order
+in which they were accepted.
 
 A ray becomes readable a fixed time after it was accepted (see `Latency`_). A bin is
 eligible to leave when it holds 32 readable rays, when the oldest of its readable rays

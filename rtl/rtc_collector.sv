@@ -1,7 +1,7 @@
 // Ray-termination collector
 
 module rtc_collector #(
-  parameter N_BINS = 32
+  parameter N_BINS = 16
 ) (
   input          core_clk,
   input          fab_clk,

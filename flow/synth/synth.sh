@@ -3,7 +3,7 @@
 set -eu
 cd "$(dirname "$0")/../.."
 
-export N_BINS="${N_BINS:-32}"
+export N_BINS="${N_BINS:-16}"
 export SYNTH_DIR="${SYNTH_DIR:-build/rtc_collector/synth}"
 export LIB_DIR="${LIB_DIR:-$SYNTH_DIR/lib}"
 export TMPDIR="${TMPDIR:-/tmp}"

@@ -3,7 +3,7 @@
 yosys -import
 
 set top rtc_collector
-set n_bins [expr {[info exists ::env(N_BINS)] ? $::env(N_BINS) : 32}]
+set n_bins [expr {[info exists ::env(N_BINS)] ? $::env(N_BINS) : 16}]
 set synth_dir $::env(SYNTH_DIR)
 set kit_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 puts "synth: $top with N_BINS = $n_bins into $synth_dir"
