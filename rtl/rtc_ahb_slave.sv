@@ -60,14 +60,15 @@ module rtc_ahb_slave (
   // Track the open data phase
   // This flag ignores the fab reset, so an access accepted during the reset or cut by it
   // still gets its error afterwards. It clears only on our own HREADYOUT, because HREADY
-  // may be held high by the bus while this slave is in reset. Both domains in reset means
-  // power-up, where the flag is cleared so that it never starts unknown.
+  // may be held high by the bus while this slave is in reset. With both domains in reset
+  // the flag is set, so it never starts unknown and an access cut by both resets still
+  // ends with ERROR; a slave that is not addressed has its response ignored by the bus.
   logic power_up;
   logic open_next;
   logic open;
 
   assign power_up = reset && core_in_reset;
-  assign open_next = (select || (open && !ahb_hreadyout)) && !power_up;
+  assign open_next = select || (open && !ahb_hreadyout) || power_up;
 
   always_ff @(posedge clk) begin
     open <= open_next;

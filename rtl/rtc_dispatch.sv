@@ -209,9 +209,10 @@ module rtc_dispatch (
   assign space = queue_empty;
   assign disp_valid = r6_valid && !reset;
   assign disp_data = r6.data;
-  assign disp_slot_valid = r6.slot_valid;
-  assign disp_first = r6.first;
-  assign disp_last = r6.last;
+  // Hold the beat framing low without a beat, so it is never unknown after reset
+  assign disp_slot_valid = r6.slot_valid & {2{disp_valid}};
+  assign disp_first = r6.first && disp_valid;
+  assign disp_last = r6.last && disp_valid;
   assign disp_bin = r6.bin;
 
   // Check queue room and bypass latency

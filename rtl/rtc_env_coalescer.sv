@@ -624,9 +624,11 @@ module rtc_env_coalescer (
 
   assign tex_valid = out_valid && !reset;
   assign tex_data = out_beat.data;
-  assign tex_slot_valid = out_beat.slot_valid;
-  assign tex_first = out_beat.first;
-  assign tex_last = out_beat.last;
+
+  // Hold the beat framing low without a beat, so it is never unknown after reset
+  assign tex_slot_valid = out_beat.slot_valid & {2{tex_valid}};
+  assign tex_first = out_beat.first && tex_valid;
+  assign tex_last = out_beat.last && tex_valid;
   assign tex_octant = out_beat.octant;
 
   // Return credits and count batches

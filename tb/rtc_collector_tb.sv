@@ -1,0 +1,2671 @@
+// Collector testbench
+
+module rtc_collector_tb;
+
+  import rtc_model_pkg::*;
+
+  // clocks, resets and test pins
+  logic core_clk;
+  logic fab_clk;
+  logic core_rst_n;
+  logic fab_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  // ingress
+  logic ing0_valid;
+  logic ing1_valid;
+  wire ing0_ready;
+  wire ing1_ready;
+  logic [127:0] ing0_data;
+  logic [127:0] ing1_data;
+
+  // dispatch, completions and tokens
+  wire disp_valid;
+  logic disp_ready;
+  wire [255:0] disp_data;
+  wire [1:0] disp_slot_valid;
+  wire disp_first;
+  wire disp_last;
+  wire [4:0] disp_bin;
+  logic cmpl_valid;
+  wire cmpl_ready;
+  logic [1:0] cmpl_slot_valid;
+  logic [15:0] cmpl_wave;
+  logic [9:0] cmpl_seq;
+  wire sb_valid;
+  logic sb_ready;
+  wire [1:0] sb_slot_valid;
+  wire [15:0] sb_wave;
+  wire [9:0] sb_seq;
+  wire [1:0] sb_final;
+
+  // texture requests
+  wire tex_valid;
+  logic tex_ready;
+  wire [127:0] tex_data;
+  wire [1:0] tex_slot_valid;
+  wire tex_first;
+  wire tex_last;
+  wire [2:0] tex_octant;
+
+  // AHB-Lite
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  logic hready_forced;
+
+  // HREADY follows HREADYOUT as on a bus with one slave. One reset case forces it high.
+  assign ahb_hready = hready_forced | ahb_hreadyout;
+
+  rtc_collector dut (
+    .core_clk(core_clk),
+    .fab_clk(fab_clk),
+    .core_rst_n(core_rst_n),
+    .fab_rst_n(fab_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ing0_valid(ing0_valid),
+    .ing0_ready(ing0_ready),
+    .ing0_data(ing0_data),
+    .ing1_valid(ing1_valid),
+    .ing1_ready(ing1_ready),
+    .ing1_data(ing1_data),
+    .disp_valid(disp_valid),
+    .disp_ready(disp_ready),
+    .disp_data(disp_data),
+    .disp_slot_valid(disp_slot_valid),
+    .disp_first(disp_first),
+    .disp_last(disp_last),
+    .disp_bin(disp_bin),
+    .cmpl_valid(cmpl_valid),
+    .cmpl_ready(cmpl_ready),
+    .cmpl_slot_valid(cmpl_slot_valid),
+    .cmpl_wave(cmpl_wave),
+    .cmpl_seq(cmpl_seq),
+    .sb_valid(sb_valid),
+    .sb_ready(sb_ready),
+    .sb_slot_valid(sb_slot_valid),
+    .sb_wave(sb_wave),
+    .sb_seq(sb_seq),
+    .sb_final(sb_final),
+    .tex_valid(tex_valid),
+    .tex_ready(tex_ready),
+    .tex_data(tex_data),
+    .tex_slot_valid(tex_slot_valid),
+    .tex_first(tex_first),
+    .tex_last(tex_last),
+    .tex_octant(tex_octant),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  int trace_wave;
+  real core_period;
+  real core_high;
+  real fab_period;
+  real fab_phase;
+  rtc_model model;
+  rtc_random random;
+  int errors;
+  real deadline_ns;
+
+  // edge counts and reset views
+  longint core_edge;
+  longint fab_edge;
+  bit [1:0] core_pin_seen;
+  bit [1:0] fab_pin_seen;
+  bit core_in_reset;
+  bit fab_in_reset;
+  longint fab_reset_enter_edge;
+  longint fab_reset_leave_edge;
+  realtime core_reset_enter_time;
+  realtime core_reset_leave_time;
+  longint core_release_edge;
+  bit core_ready_seen;
+  bit cmpl_ready_seen;
+  int core_resets;
+  int fab_resets;
+
+  // run figures
+  longint total_rays_in;
+  longint total_rays_out;
+  longint total_completions;
+  longint total_tokens;
+  longint total_entries;
+  int bank_read_min;
+  int bank_read_max;
+  int bank_reads_measured;
+  int bank_read_by_bank[16];
+
+  // progress and failures
+  function automatic void note(string message);
+    $display("[%0t core %0d] %s", $realtime, core_edge, message);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR [%0t core %0d] %s", $realtime, core_edge, message);
+    if (errors == 25) begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    core_clk = 1'b0;
+    #(1.0);
+    forever begin
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+      #(core_period - core_high);
+    end
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    #(1.0 + fab_phase);
+    forever begin
+      fab_clk = 1'b1;
+      #(fab_period / 2.0);
+      fab_clk = 1'b0;
+      #(fab_period / 2.0);
+    end
+  end
+
+  // watchdog
+  initial begin
+    #(2.0);
+    forever begin
+      #(100.0);
+      if ($realtime > deadline_ns) begin
+        $display("ERROR watchdog: test %s still running at %0t ns", test_name, $realtime);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+  task automatic core_step(int cycles = 1);
+    repeat (cycles) @(posedge core_clk);
+    #(0.1);
+  endtask
+
+  task automatic fab_step(int cycles = 1);
+    repeat (cycles) @(posedge fab_clk);
+    #(0.1);
+  endtask
+
+  // AHB access records
+  typedef struct {
+    int id;
+    bit write;
+    logic [11:0] address;
+    logic [2:0] size;
+    logic [1:0] trans;
+    logic [31:0] wdata;
+    int check;
+    bit pipelined;
+  } ahb_request_t;
+
+  typedef struct {
+    ahb_request_t request;
+    bit error;
+    logic [31:0] rdata;
+    realtime started;
+    longint start_edge;
+    longint end_edge;
+    longint start_core_edge;
+    bit fab_interrupted;
+    bit core_void;
+    bit core_late;
+    bit must_error;
+    logic [31:0] prior;
+    logic [31:0] counter_low;
+  } ahb_access_t;
+
+  ahb_request_t ahb_requests[$];
+  ahb_request_t ahb_presented;
+  bit ahb_presenting;
+  bit ahb_address_taken;
+  bit ahb_active;
+  bit ahb_error_first;
+  bit ahb_idle_check;
+  ahb_access_t ahb_current;
+  ahb_access_t ahb_results[int];
+  int ahb_next_id;
+  int ahb_idle_percent;
+  int ahb_errors_seen;
+  int ahb_interrupted;
+
+  // Ingress stimulus
+
+  typedef enum int {INGRESS_OFF, INGRESS_RANDOM, INGRESS_STREAM, INGRESS_DIRECTED} ingress_mode_t;
+
+  typedef struct {
+    logic [9:0] shader;
+    logic [2:0] layout;
+  } key_t;
+
+  typedef struct {
+    logic [127:0] record;
+    bit together;
+  } directed_ray_t;
+
+  ingress_mode_t ingress_mode;
+  bit ingress_pause;
+  bit ingress_finish;
+  int offer_percent;
+  int gap_percent;
+  int active_limit;
+  int size_min;
+  int size_max;
+  int env_percent;
+  int unmatched_percent;
+  int together_percent;
+  int octant_pick;
+  key_t keys[$];
+
+  bit offer_busy[2];
+  bit offer_taken[2];
+  bit offer_together[2];
+  bit offer_directed[2];
+  logic [127:0] offer_record[2];
+  directed_ray_t directed[2][$];
+
+  int use_size[WAVES];
+  int use_offered[WAVES];
+  int use_accepted[WAVES];
+  int active_waves[$];
+  int wave_pool[$];
+  bit wave_taken[WAVES];
+  int wave_hold[WAVES];
+  int pool_limit;
+
+  // workload stream, ray k on port k mod 2 with key k mod 8
+  key_t stream_keys[8];
+  int stream_count;
+  int stream_total;
+  int stream_wave;
+  int stream_env_slot;
+  int stream_wave_size;
+  int stream_starved;
+
+  function automatic void pool_reset();
+    wave_pool.delete();
+    for (int w = 0; w < WAVES; w++) begin
+      wave_pool.push_back(w);
+      wave_taken[w] = 1'b0;
+      wave_hold[w] = 0;
+      use_size[w] = 0;
+      use_offered[w] = 0;
+      use_accepted[w] = 0;
+    end
+    active_waves.delete();
+  endfunction
+
+  // take the longest-free wave number
+  function automatic int take_wave();
+    int tries;
+    tries = wave_pool.size();
+    while (tries > 0) begin
+      int wave;
+      wave = wave_pool.pop_front();
+      if (wave_hold[wave] == 0 && (pool_limit == 0 || wave < pool_limit)) begin
+        wave_taken[wave] = 1'b1;
+        return wave;
+      end
+      wave_pool.push_back(wave);
+      tries--;
+    end
+    return -1;
+  endfunction
+
+  function automatic void release_wave(int wave);
+    if (wave_taken[wave]) begin
+      wave_taken[wave] = 1'b0;
+      use_size[wave] = 0;
+      wave_pool.push_back(wave);
+    end
+  endfunction
+
+  function automatic key_t pick_key();
+    key_t key;
+    if (keys.size() == 0 || random.chance(unmatched_percent)) begin
+      key.shader = 10'h3C0 + 10'(random.below(32));
+      key.layout = 3'(random.below(8));
+    end else begin
+      key = keys[random.below(keys.size())];
+    end
+    return key;
+  endfunction
+
+  function automatic logic [2:0] pick_octant();
+    return octant_pick >= 0 ? 3'(octant_pick) : 3'(random.below(8));
+  endfunction
+
+  function automatic logic [127:0] build_ray(int wave, bit last, key_t key, bit env);
+    return make_record(8'(wave), 5'(random.next()), 5'(random.next()), last, env, key.shader, key.layout,
+                       pick_octant(), 92'(random.wide()));
+  endfunction
+
+  function automatic logic [127:0] random_ray(int wave, bit last);
+    return build_ray(wave, last, pick_key(), random.chance(env_percent));
+  endfunction
+
+  // pick the next legal ray for a port
+  function automatic bit next_random_ray(int port, output logic [127:0] record, output bit together);
+    int count;
+    int start;
+    together = 1'b0;
+    count = active_waves.size();
+    start = random.below(count > 0 ? count : 1);
+    if (port == 1 && offer_busy[0] && !offer_directed[0] && random.chance(together_percent)) begin
+      int wave;
+      wave = int'(record_wave(offer_record[0]));
+      if (!record_last(offer_record[0]) && use_offered[wave] == use_size[wave] - 1 && use_accepted[wave] == use_size[wave] - 2) begin
+        use_offered[wave]++;
+        record = random_ray(wave, 1'b1);
+        together = 1'b1;
+        return 1'b1;
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      int wave;
+      wave = active_waves[(start + i) % count];
+      if (use_offered[wave] < use_size[wave] - 1) begin
+        use_offered[wave]++;
+        record = random_ray(wave, 1'b0);
+        return 1'b1;
+      end
+      if (use_offered[wave] == use_size[wave] - 1 && use_accepted[wave] == use_size[wave] - 1) begin
+        use_offered[wave]++;
+        record = random_ray(wave, 1'b1);
+        return 1'b1;
+      end
+    end
+    if (!ingress_finish && count < active_limit) begin
+      int wave;
+      wave = take_wave();
+      if (wave >= 0) begin
+        use_size[wave] = random.range(size_min, size_max);
+        use_offered[wave] = 1;
+        use_accepted[wave] = 0;
+        active_waves.push_back(wave);
+        record = random_ray(wave, use_size[wave] == 1);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void fill_stream_offers();
+    int wave;
+    logic [127:0] pair[2];
+    if (offer_busy[0] || offer_busy[1] || stream_count >= stream_total)
+      return;
+    if (stream_count % stream_wave_size == 0) begin
+      wave = take_wave();
+      if (wave < 0) begin
+        stream_starved++;
+        return;
+      end
+      stream_wave = wave;
+      use_size[wave] = stream_wave_size;
+      use_offered[wave] = 0;
+      use_accepted[wave] = 0;
+      active_waves.push_back(wave);
+    end
+    for (int port = 0; port < 2; port++) begin
+      int k;
+      k = stream_count + port;
+      if (k % 4 == 0)
+        stream_env_slot = random.below(4);
+      pair[port] = build_ray(stream_wave, (k % stream_wave_size) == stream_wave_size - 1, stream_keys[k % 8], (k % 4) == stream_env_slot);
+      offer_busy[port] = 1'b1;
+      offer_record[port] = pair[port];
+      offer_together[port] = port == 1;
+      offer_directed[port] = 1'b0;
+    end
+    use_offered[stream_wave] += 2;
+    stream_count += 2;
+  endfunction
+
+  task automatic drive_ingress();
+    bit valid[2];
+    bit ready[2];
+    ready[0] = ing0_ready;
+    ready[1] = ing1_ready;
+    for (int port = 0; port < 2; port++)
+      if (offer_taken[port]) begin
+        offer_taken[port] = 1'b0;
+        offer_busy[port] = 1'b0;
+        offer_together[port] = 1'b0;
+        offer_directed[port] = 1'b0;
+      end
+
+    // fill idle ports
+    if (!ingress_pause) begin
+      if (ingress_mode == INGRESS_STREAM)
+        fill_stream_offers();
+      for (int port = 0; port < 2; port++) begin
+        if (offer_busy[port])
+          continue;
+        if (ingress_mode == INGRESS_RANDOM && random.chance(offer_percent)) begin
+          logic [127:0] record;
+          bit together;
+          if (next_random_ray(port, record, together)) begin
+            offer_busy[port] = 1'b1;
+            offer_record[port] = record;
+            offer_together[port] = together;
+            offer_directed[port] = 1'b0;
+          end
+        end else if (ingress_mode == INGRESS_DIRECTED && directed[port].size() > 0) begin
+          directed_ray_t next;
+          next = directed[port].pop_front();
+          offer_busy[port] = 1'b1;
+          offer_record[port] = next.record;
+          offer_together[port] = next.together;
+          offer_directed[port] = 1'b1;
+        end
+      end
+    end
+
+    // A last offered beside its wave on port 0 is legal only when both ports take it at one edge.
+    for (int port = 0; port < 2; port++)
+      valid[port] = offer_busy[port] && !ingress_pause && !(ingress_mode == INGRESS_RANDOM && random.chance(gap_percent));
+    if (offer_together[1]) begin
+      int wave;
+      wave = int'(record_wave(offer_record[1]));
+      if (!offer_directed[1] && use_accepted[wave] == use_size[wave] - 1)
+        offer_together[1] = 1'b0;
+      else if (!(valid[0] && ready[0] && ready[1] && offer_busy[0] && record_wave(offer_record[0]) == record_wave(offer_record[1])))
+        valid[1] = 1'b0;
+    end
+    if (ingress_mode == INGRESS_STREAM && offer_busy[0] && offer_busy[1] && !(ready[0] && ready[1])) begin
+      valid[0] = 1'b0;
+      valid[1] = 1'b0;
+    end
+
+    ing0_valid <= valid[0];
+    ing1_valid <= valid[1];
+    ing0_data <= valid[0] ? offer_record[0] : random.wide();
+    ing1_data <= valid[1] ? offer_record[1] : random.wide();
+  endtask
+
+  // Wave launcher
+
+  typedef enum int {RETURN_HOLD, RETURN_PAIRS, RETURN_RANDOM, RETURN_DIRECTED} return_mode_t;
+
+  typedef struct {
+    int wave;
+    int seq;
+    longint due;
+    longint beat;
+  } completion_t;
+
+  typedef struct {
+    logic [1:0] slots;
+    int wave[2];
+    int seq[2];
+  } completion_beat_t;
+
+  return_mode_t return_mode;
+  int return_delay_min;
+  int return_delay_max;
+  int return_percent;
+  int duplicate_percent;
+  int single_percent;
+  completion_t launcher[$];
+  completion_t returned[$];
+  completion_beat_t cmpl_directed[$];
+  longint beats_received;
+
+  bit cmpl_busy;
+  bit cmpl_taken;
+  completion_beat_t cmpl_offer;
+  bit cmpl_duplicate[2];
+
+  function automatic void launcher_reset();
+    launcher.delete();
+    returned.delete();
+    cmpl_directed.delete();
+    cmpl_busy = 1'b0;
+    cmpl_taken = 1'b0;
+  endfunction
+
+  function automatic bit due_now(int index);
+    return launcher[index].due <= core_edge;
+  endfunction
+
+  // pick a completion to repeat
+  function automatic bit pick_duplicate(output int wave, output int seq);
+    for (int tries = 0; tries < 4 && returned.size() > 0; tries++) begin
+      int index;
+      index = random.below(returned.size());
+      if (model.open[returned[index].wave] && model.uses[returned[index].wave] == int'(returned[index].beat)) begin
+        wave = returned[index].wave;
+        seq = returned[index].seq;
+        return 1'b1;
+      end
+      returned.delete(index);
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic drive_completions();
+    if (cmpl_taken) begin
+      cmpl_taken = 1'b0;
+      cmpl_busy = 1'b0;
+    end
+
+    if (!cmpl_busy) begin
+      cmpl_duplicate[0] = 1'b0;
+      cmpl_duplicate[1] = 1'b0;
+      if (return_mode == RETURN_PAIRS && launcher.size() > 0 && due_now(0)) begin
+        completion_t head;
+        head = launcher.pop_front();
+        cmpl_offer.slots = 2'b01;
+        cmpl_offer.wave[0] = head.wave;
+        cmpl_offer.seq[0] = head.seq;
+        if (launcher.size() > 0 && launcher[0].beat == head.beat) begin
+          head = launcher.pop_front();
+          cmpl_offer.slots = 2'b11;
+          cmpl_offer.wave[1] = head.wave;
+          cmpl_offer.seq[1] = head.seq;
+        end
+        cmpl_busy = 1'b1;
+      end else if (return_mode == RETURN_RANDOM && random.chance(return_percent)) begin
+        int picked;
+        picked = 0;
+        cmpl_offer.slots = 2'b00;
+        for (int slot = 0; slot < 2; slot++) begin
+          int wave;
+          int seq;
+          if (slot == 1 && random.chance(single_percent))
+            break;
+          if (random.chance(duplicate_percent) && pick_duplicate(wave, seq)) begin
+            cmpl_duplicate[slot] = 1'b1;
+            wave_hold[wave]++;
+          end else if (slot == 1 && picked == 1 && random.chance(duplicate_percent)) begin
+            wave = cmpl_offer.wave[0];
+            seq = cmpl_offer.seq[0];
+          end else begin
+            int index;
+            bit found;
+            found = 1'b0;
+            for (int tries = 0; tries < 6 && launcher.size() > 0 && !found; tries++) begin
+              index = random.below(launcher.size() < 24 ? launcher.size() : 24);
+              found = due_now(index);
+            end
+            if (!found)
+              continue;
+            wave = launcher[index].wave;
+            seq = launcher[index].seq;
+            launcher.delete(index);
+          end
+          cmpl_offer.slots[slot] = 1'b1;
+          cmpl_offer.wave[slot] = wave;
+          cmpl_offer.seq[slot] = seq;
+          picked++;
+        end
+        // move a lone completion to slot 1
+        if (cmpl_offer.slots == 2'b01 && random.chance(30)) begin
+          cmpl_offer.slots = 2'b10;
+          cmpl_offer.wave[1] = cmpl_offer.wave[0];
+          cmpl_offer.seq[1] = cmpl_offer.seq[0];
+          cmpl_duplicate[1] = cmpl_duplicate[0];
+          cmpl_duplicate[0] = 1'b0;
+        end
+        cmpl_busy = cmpl_offer.slots != 2'b00;
+      end else if (return_mode == RETURN_DIRECTED && cmpl_directed.size() > 0) begin
+        cmpl_offer = cmpl_directed.pop_front();
+        cmpl_busy = 1'b1;
+      end
+    end
+
+    cmpl_valid <= cmpl_busy;
+    cmpl_slot_valid <= cmpl_busy ? cmpl_offer.slots : 2'(random.next());
+    cmpl_wave <= cmpl_busy ? {8'(cmpl_offer.wave[1]), 8'(cmpl_offer.wave[0])} : 16'(random.next());
+    cmpl_seq <= cmpl_busy ? {5'(cmpl_offer.seq[1]), 5'(cmpl_offer.seq[0])} : 10'(random.next());
+  endtask
+
+  // Output back-pressure
+
+  int disp_ready_percent;
+  int tex_ready_percent;
+  int sb_ready_percent;
+  int ready_burst;
+  int ready_run[3];
+  bit ready_state[3];
+  int disp_drop_every;
+
+  function automatic bit ready_draw(int which, int percent);
+    if (percent >= 100)
+      return 1'b1;
+    if (percent <= 0)
+      return 1'b0;
+    if (ready_run[which] <= 0) begin
+      ready_state[which] = random.chance(percent);
+      ready_run[which] = random.range(1, ready_burst);
+    end
+    ready_run[which]--;
+    return ready_state[which];
+  endfunction
+
+  always @(negedge core_clk) begin
+    drive_ingress();
+    drive_completions();
+    disp_ready <= ready_draw(0, disp_ready_percent) && !(disp_drop_every > 0 && core_edge % disp_drop_every == 0);
+    tex_ready <= ready_draw(1, tex_ready_percent);
+    sb_ready <= ready_draw(2, sb_ready_percent);
+  end
+
+  // Core monitor and scoreboard
+
+  bit disp_was_valid;
+  bit disp_was_taken;
+  logic [264:0] disp_was;
+  longint disp_registered;
+  longint disp_stall_edge;
+  longint disp_last_first;
+  bit tex_was_valid;
+  bit tex_was_taken;
+  logic [134:0] tex_was;
+  longint tex_registered;
+  bit sb_was_valid;
+  bit sb_was_taken;
+  logic [29:0] sb_was;
+  longint ingress_stall_cycles;
+  int ingress_stall_run;
+  bit enable_early;
+  longint enable_early_edge;
+  int cmpl_ready_low_cycles;
+  int cmpl_ready_stuck;
+  longint cmpl_ready_fell;
+
+  function automatic void report(string problem);
+    if (problem != "")
+      fail(problem);
+  endfunction
+
+  // check ingress and the bench's own rules
+  function automatic void watch_ingress();
+    bit taken[2];
+    logic [127:0] data[2];
+    taken[0] = ing0_valid && ing0_ready;
+    taken[1] = ing1_valid && ing1_ready;
+    data[0] = ing0_data;
+    data[1] = ing1_data;
+    if ((ing0_valid && !ing0_ready) || (ing1_valid && !ing1_ready)) begin
+      ingress_stall_cycles++;
+      ingress_stall_run++;
+    end else begin
+      ingress_stall_run = 0;
+    end
+    if (taken[0] && taken[1] && record_wave(data[0]) == record_wave(data[1]) && record_last(data[0]))
+      fail("bench rule: port 0 carried last while port 1 carried a ray of the same wave");
+    for (int port = 0; port < 2; port++) begin
+      logic [127:0] numbered;
+      int bin;
+      int wave;
+      if (!taken[port])
+        continue;
+      if (!model.enable) begin
+        if (!enable_early)
+          enable_early_edge = core_edge;
+        enable_early = 1'b1;
+      end
+      if (!offer_busy[port] || data[port] !== offer_record[port])
+        fail($sformatf("port %0d accepted data that the bench did not offer", port));
+      report(model.accept(data[port], core_edge, numbered, bin));
+      wave = int'(record_wave(data[port]));
+      if (wave == trace_wave)
+        note($sformatf("trace: port %0d accepted seq %0d last %0d into bin %0d", port, record_seq(numbered), record_last(numbered), bin));
+      if (offer_busy[port] && !offer_directed[port]) begin
+        use_accepted[wave]++;
+        if (record_last(data[port])) begin
+          if (use_accepted[wave] != use_size[wave])
+            fail($sformatf("bench rule: last of wave %0d accepted after %0d of %0d rays", wave, use_accepted[wave], use_size[wave]));
+          foreach (active_waves[i])
+            if (active_waves[i] == wave) begin
+              active_waves.delete(i);
+              break;
+            end
+        end
+      end
+      offer_taken[port] = 1'b1;
+      total_rays_in++;
+    end
+  endfunction
+
+  function automatic void watch_dispatch();
+    logic [264:0] now;
+    bit taken;
+    now = {disp_data, disp_slot_valid, disp_first, disp_last, disp_bin};
+    if (disp_was_valid && !disp_was_taken && (!disp_valid || now !== disp_was))
+      fail("disp_valid dropped or its beat changed before the transfer");
+    if (disp_valid && (!disp_was_valid || disp_was_taken)) begin
+      disp_registered = core_edge - 1;
+      if (disp_first) begin
+        if (disp_stall_edge < disp_last_first - 24 && disp_registered - disp_last_first < 4)
+          fail($sformatf("waves started %0d cycles apart", disp_registered - disp_last_first));
+        disp_last_first = disp_registered;
+      end
+    end
+    taken = disp_valid && disp_ready;
+    if (disp_valid && !disp_ready)
+      disp_stall_edge = core_edge;
+    if (taken) begin
+      report(model.dispatch_beat(disp_data, disp_slot_valid, disp_first, disp_last, int'(disp_bin), core_edge, disp_registered));
+      for (int slot = 0; slot < 2; slot++)
+        if (disp_slot_valid[slot]) begin
+          int delay;
+          delay = random.range(return_delay_min, return_delay_max);
+          launcher.push_back('{int'(disp_data[slot * 128 + 120 +: 8]), int'(disp_data[slot * 128 + 115 +: 5]),
+                               core_edge + delay, beats_received});
+          total_rays_out++;
+        end
+      beats_received++;
+    end
+    disp_was_valid = disp_valid;
+    disp_was_taken = taken;
+    disp_was = now;
+  endfunction
+
+  function automatic void watch_texture();
+    logic [134:0] now;
+    bit taken;
+    now = {tex_data, tex_slot_valid, tex_first, tex_last, tex_octant};
+    if (tex_was_valid && !tex_was_taken && (!tex_valid || now !== tex_was))
+      fail("tex_valid dropped or its beat changed before the transfer");
+    if (tex_valid && (!tex_was_valid || tex_was_taken))
+      tex_registered = core_edge - 1;
+    taken = tex_valid && tex_ready;
+    if (taken) begin
+      report(model.texture_beat(tex_data, tex_slot_valid, tex_first, tex_last, int'(tex_octant), core_edge, tex_registered));
+      total_entries += tex_slot_valid == 2'b11 ? 2 : 1;
+    end
+    tex_was_valid = tex_valid;
+    tex_was_taken = taken;
+    tex_was = now;
+  endfunction
+
+  function automatic void watch_tokens();
+    logic [29:0] now;
+    bit taken;
+    now = {sb_slot_valid, sb_wave, sb_seq, sb_final};
+    if (sb_was_valid && !sb_was_taken && (!sb_valid || now !== sb_was))
+      fail("sb_valid dropped or its beat changed before the transfer");
+    taken = sb_valid && sb_ready;
+    if (taken) begin
+      if (sb_slot_valid != 2'b01 && sb_slot_valid != 2'b11)
+        fail($sformatf("sb_slot_valid %b", sb_slot_valid));
+      for (int slot = 0; slot < 2; slot++) begin
+        bit closed;
+        int wave;
+        if (!sb_slot_valid[slot])
+          continue;
+        wave = int'(sb_wave[slot * 8 +: 8]);
+        if (wave == trace_wave)
+          note($sformatf("trace: token seq %0d final %0d in slot %0d", sb_seq[slot * 5 +: 5], sb_final[slot], slot));
+        report(model.token(wave, int'(sb_seq[slot * 5 +: 5]), sb_final[slot], closed));
+        total_tokens++;
+        if (closed)
+          release_wave(wave);
+      end
+    end
+    sb_was_valid = sb_valid;
+    sb_was_taken = taken;
+    sb_was = now;
+  endfunction
+
+  // cmpl_ready may stay low only while tokens back up
+  function automatic void watch_completions();
+    if (!cmpl_ready)
+      cmpl_ready_low_cycles++;
+    if (!cmpl_ready && sb_ready) begin
+      if (cmpl_ready_stuck == 0)
+        cmpl_ready_fell = core_edge;
+      cmpl_ready_stuck++;
+      if (cmpl_ready_stuck == 500)
+        fail($sformatf("cmpl_ready low since core edge %0d with sb_ready high (%0d tokens waiting in the model, sb_valid %b)",
+                       cmpl_ready_fell, model.tokens_waiting(), sb_valid));
+    end else begin
+      cmpl_ready_stuck = 0;
+    end
+    if (!(cmpl_valid && cmpl_ready))
+      return;
+    if (!cmpl_busy)
+      fail("a completion was accepted that the bench did not offer");
+    for (int slot = 0; slot < 2; slot++) begin
+      int wave;
+      int seq;
+      if (!cmpl_slot_valid[slot])
+        continue;
+      wave = int'(cmpl_wave[slot * 8 +: 8]);
+      seq = int'(cmpl_seq[slot * 5 +: 5]);
+      if (wave == trace_wave)
+        note($sformatf("trace: completion seq %0d in slot %0d of %b, repeat %0d", seq, slot, cmpl_slot_valid, cmpl_duplicate[slot]));
+      if (!model.completion(wave, seq))
+        returned.push_back('{wave, seq, core_edge, longint'(model.uses[wave])});
+      if (cmpl_duplicate[slot])
+        wave_hold[wave]--;
+      total_completions++;
+    end
+    if (returned.size() > 512)
+      returned = returned[256:$];
+    cmpl_taken = 1'b1;
+  endfunction
+
+  // clear the core-side view at reset
+  function automatic void core_state_reset();
+    model.reset(core_edge);
+    pool_reset();
+    launcher_reset();
+    for (int port = 0; port < 2; port++) begin
+      offer_busy[port] = 1'b0;
+      offer_taken[port] = 1'b0;
+      offer_together[port] = 1'b0;
+      directed[port].delete();
+    end
+    stream_count = stream_total;
+    disp_was_valid = 1'b0;
+    tex_was_valid = 1'b0;
+    sb_was_valid = 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit gated;
+    bit entering;
+    core_edge++;
+    gated = !core_pin_seen[1];
+    entering = !core_pin_seen[0];
+    core_pin_seen[1] = core_pin_seen[0];
+    core_pin_seen[0] = core_rst_n;
+
+    // check ports of a core in reset
+    if (gated) begin
+      if (core_edge > 2 && (ing0_ready || ing1_ready || cmpl_ready || disp_valid || tex_valid || sb_valid))
+        fail($sformatf("core port active while the core logic is in reset: ready %b%b%b valid %b%b%b",
+                       ing0_ready, ing1_ready, cmpl_ready, disp_valid, tex_valid, sb_valid));
+      disp_was_valid = 1'b0;
+      tex_was_valid = 1'b0;
+      sb_was_valid = 1'b0;
+    end else begin
+      if (!core_rst_n || !core_pin_seen[1]) begin
+        disp_was_valid = 1'b0;
+        tex_was_valid = 1'b0;
+        sb_was_valid = 1'b0;
+      end
+      watch_ingress();
+      watch_dispatch();
+      watch_texture();
+      watch_tokens();
+      watch_completions();
+    end
+
+    // check the ports return after release
+    if (!core_in_reset && core_rst_n) begin
+      if (ing0_ready && ing1_ready)
+        core_ready_seen = 1'b1;
+      if (cmpl_ready)
+        cmpl_ready_seen = 1'b1;
+      if (core_resets > 0 && core_edge == core_release_edge + 16) begin
+        if (!core_ready_seen && model.enable)
+          fail("ingress not ready 16 cycles after the core reset ended");
+        if (!cmpl_ready_seen)
+          fail("cmpl_ready low 16 cycles after the core reset ended");
+      end
+    end
+
+    if (entering) begin
+      if (!core_in_reset) begin
+        core_reset_enter_time = $realtime;
+        if (ahb_active)
+          ahb_current.core_void = 1'b1;
+      end
+      core_in_reset = 1'b1;
+      core_state_reset();
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_reset_leave_time = $realtime;
+      core_release_edge = core_edge;
+      core_ready_seen = 1'b0;
+      cmpl_ready_seen = 1'b0;
+    end
+  end
+
+  // AHB master and monitor
+
+  always @(negedge fab_clk) begin
+    if (ahb_address_taken) begin
+      ahb_address_taken = 1'b0;
+      ahb_presenting = 1'b0;
+    end
+    if (!ahb_presenting && ahb_requests.size() > 0 && (!ahb_active || ahb_requests[0].pipelined)) begin
+      ahb_presented = ahb_requests.pop_front();
+      ahb_presenting = 1'b1;
+    end
+    if (ahb_presenting) begin
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= ahb_presented.trans;
+      ahb_haddr <= ahb_presented.address;
+      ahb_hwrite <= ahb_presented.write;
+      ahb_hsize <= ahb_presented.size;
+    end else begin
+      bit idle_select;
+      idle_select = random.chance(ahb_idle_percent);
+      ahb_hsel <= idle_select;
+      ahb_htrans <= 2'b00;
+      ahb_haddr <= 12'(random.next());
+      ahb_hwrite <= 1'(random.next());
+      ahb_hsize <= 3'b010;
+    end
+    ahb_hwdata <= ahb_active ? ahb_current.request.wdata : random.next();
+  end
+
+  function automatic bit counter_in_range(logic [31:0] value, logic [31:0] low, logic [31:0] high);
+    return int'(value - low) >= -16 && int'(high - value) >= -16;
+  endfunction
+
+  // judge a finished access
+  function automatic void finish_access(bit error, logic [31:0] rdata);
+    ahb_access_t access;
+    logic [11:0] address;
+    bit word;
+    access = ahb_current;
+    access.error = error;
+    access.rdata = rdata;
+    access.end_edge = fab_edge;
+    address = access.request.address;
+    word = model.mapped(address) && access.request.size == 3'b010 && access.request.trans[1];
+    if (error)
+      ahb_errors_seen++;
+    if (access.request.check < 0) begin
+      // skip discovery accesses
+    end else if (!word) begin
+      if (!error)
+        fail($sformatf("access to %03h size %0d ended OKAY, expected ERROR", address, access.request.size));
+    end else if (access.fab_interrupted) begin
+      ahb_interrupted++;
+      if (!error)
+        fail($sformatf("access to %03h interrupted by the fabric reset ended OKAY: address phase at fabric edge %0d, reset from %0d to %0d, ended at %0d",
+                       address, access.start_edge, fab_reset_enter_edge, fab_reset_leave_edge, fab_edge));
+      if (access.request.write && !access.core_void)
+        model.write_maybe(address, access.request.wdata);
+    end else if (access.core_void) begin
+      if (access.must_error && !error)
+        fail($sformatf("access to %03h during the core reset ended OKAY", address));
+      if (!error && !access.request.write && access.request.check > 0 && address != ADDR_STATUS
+          && rdata != access.prior && rdata != model.reset_value(address) && !model.is_counter(address))
+        fail($sformatf("read of %03h across a core reset returned %08h", address, rdata));
+    end else if (access.core_late && error) begin
+      if (access.request.write)
+        model.write_maybe(address, access.request.wdata);
+    end else if (error) begin
+      fail($sformatf("access to %03h (%s) ended with ERROR", address, access.request.write ? "write" : "read"));
+    end else if (access.request.write) begin
+      model.write(address, access.request.wdata, access.start_core_edge, core_edge);
+      if (address == ADDR_CONTROL) begin
+        if (enable_early && (!model.enable || enable_early_edge < core_edge - 4))
+          fail($sformatf("a ray was accepted at core edge %0d while CONTROL.enable was 0 (write ended at %0d)",
+                         enable_early_edge, core_edge));
+        enable_early = 1'b0;
+      end
+    end else if (access.request.check > 0) begin
+      if (address == ADDR_STATUS) begin
+        if (access.request.check > 1 && rdata != model.status())
+          fail($sformatf("STATUS read %08h, expected %08h", rdata, model.status()));
+      end else if (model.is_counter(address)) begin
+        int index;
+        index = (address - ADDR_COUNTERS) >> 2;
+        if (access.request.check > 1 && rdata != model.counter[index])
+          fail($sformatf("%s read %0d, expected %0d", counter_name(index), rdata, model.counter[index]));
+        else if (!counter_in_range(rdata, access.counter_low, model.counter[index]))
+          fail($sformatf("%s read %0d during traffic, outside %0d to %0d", counter_name(index), rdata, access.counter_low,
+                         model.counter[index]));
+      end else if (!model.read_matches(address, rdata, core_edge)) begin
+        fail($sformatf("read of %03h returned %08h, expected %08h", address, rdata, model.read_value(address)));
+      end
+    end
+    ahb_results[access.request.id] = access;
+  endfunction
+
+  always @(posedge fab_clk) begin
+    bit gated;
+    bit entering;
+    fab_edge++;
+    gated = !fab_pin_seen[1];
+    entering = !fab_pin_seen[0];
+    fab_pin_seen[1] = fab_pin_seen[0];
+    fab_pin_seen[0] = fab_rst_n;
+
+    if (gated && fab_edge > 2 && ahb_hreadyout)
+      fail("ahb_hreadyout high while the fabric logic is in reset");
+
+    // end the data phase
+    if (ahb_active && fab_edge > 2) begin
+      if (ahb_hreadyout) begin
+        if (ahb_hresp && !ahb_error_first)
+          fail("ERROR response without its first cycle");
+        ahb_active = 1'b0;
+        finish_access(ahb_hresp, ahb_hrdata);
+        ahb_error_first = 1'b0;
+      end else begin
+        if (ahb_error_first && !gated)
+          fail("ERROR response longer than two cycles");
+        ahb_error_first = ahb_hresp;
+      end
+    end else if (ahb_idle_check) begin
+      if (!gated && (!ahb_hreadyout || ahb_hresp))
+        fail("IDLE transfer not answered with a zero-wait OKAY");
+    end
+    ahb_idle_check = 1'b0;
+
+    // take the address phase
+    if (ahb_hsel && ahb_hready && fab_edge > 2) begin
+      if (ahb_htrans[1] && ahb_presenting) begin
+        logic [11:0] address;
+        address = ahb_presented.address;
+        ahb_current.request = ahb_presented;
+        ahb_current.started = $realtime;
+        ahb_current.start_edge = fab_edge;
+        ahb_current.start_core_edge = core_edge;
+        if (ahb_presented.write && ahb_presented.size == 3'b010)
+          model.announce_write(address, ahb_presented.wdata, core_edge);
+        ahb_current.fab_interrupted = fab_in_reset;
+        ahb_current.core_void = core_in_reset || !core_rst_n;
+        ahb_current.must_error = core_in_reset && $realtime > core_reset_enter_time + 6.0;
+        ahb_current.core_late = core_resets > 0 && !core_in_reset && $realtime < core_reset_leave_time + 8.0;
+        ahb_current.prior = model.read_value(address);
+        ahb_current.counter_low = model.is_counter(address) ? model.counter[(address - ADDR_COUNTERS) >> 2] : 32'd0;
+        ahb_active = 1'b1;
+        ahb_error_first = 1'b0;
+        ahb_address_taken = 1'b1;
+      end else if (!ahb_htrans[1]) begin
+        ahb_idle_check = !hready_forced;
+      end
+    end
+
+    if (entering) begin
+      if (ahb_active)
+        ahb_current.fab_interrupted = 1'b1;
+      if (!fab_in_reset)
+        fab_reset_enter_edge = fab_edge;
+      fab_in_reset = 1'b1;
+    end else begin
+      if (fab_in_reset)
+        fab_reset_leave_edge = fab_edge;
+      fab_in_reset = 1'b0;
+    end
+  end
+
+  task automatic ahb_issue(bit write, logic [11:0] address, logic [31:0] wdata, output int id,
+                           input logic [2:0] size = 3'b010, input int check = 1, input bit pipelined = 1'b0,
+                           input logic [1:0] trans = 2'b10);
+    ahb_request_t request;
+    id = ahb_next_id++;
+    request = '{id, write, address, size, trans, wdata, check, pipelined};
+    ahb_requests.push_back(request);
+  endtask
+
+  task automatic ahb_wait(int id, output ahb_access_t access);
+    int cycles;
+    cycles = 0;
+    while (!ahb_results.exists(id)) begin
+      @(posedge fab_clk);
+      #(0.1);
+      cycles++;
+      if (cycles == 4000) begin
+        fail($sformatf("AHB access %0d never ended", id));
+        $display("BENCH FAIL: AHB hang");
+        $finish;
+      end
+    end
+    access = ahb_results[id];
+    ahb_results.delete(id);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    int id;
+    ahb_access_t access;
+    ahb_issue(1'b1, address, data, id);
+    ahb_wait(id, access);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input int check = 1);
+    int id;
+    ahb_access_t access;
+    ahb_issue(1'b0, address, 32'd0, id, 3'b010, check);
+    ahb_wait(id, access);
+    data = access.rdata;
+  endtask
+
+  task automatic reg_check(logic [11:0] address);
+    logic [31:0] data;
+    reg_read(address, data, 2);
+  endtask
+
+  // Hold ingress around a binning write so that no record can take either value.
+  task automatic config_write(logic [11:0] address, logic [31:0] data);
+    ingress_pause = 1'b1;
+    core_step(2);
+    reg_write(address, data);
+    core_step(1);
+    ingress_pause = 1'b0;
+  endtask
+
+  task automatic set_flush(bit flush);
+    reg_write(ADDR_CONTROL, {30'd0, flush, model.enable});
+  endtask
+
+  // Resets
+
+  // hold a reset pin low for exactly `edges` rising edges
+  task automatic pulse_core_reset(int edges, real offset);
+    @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    core_resets++;
+    repeat (edges) @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_fab_reset(int edges, real offset);
+    @(posedge fab_clk);
+    #(offset);
+    fab_rst_n = 1'b0;
+    fab_resets++;
+    repeat (edges) @(posedge fab_clk);
+    #(offset);
+    fab_rst_n = 1'b1;
+  endtask
+
+  function automatic real core_offset();
+    return core_period * (0.05 + 0.85 * real'(random.below(1000)) / 1000.0);
+  endfunction
+
+  function automatic real fab_offset();
+    return fab_period * (0.05 + 0.85 * real'(random.below(1000)) / 1000.0);
+  endfunction
+
+  task automatic pulse_reset(string kind, int core_edges = 8, int fab_edges = 8);
+    if (kind == "core")
+      pulse_core_reset(core_edges, core_offset());
+    else if (kind == "fab")
+      pulse_fab_reset(fab_edges, fab_offset());
+    else
+      fork
+        pulse_core_reset(core_edges, core_offset());
+        pulse_fab_reset(fab_edges, fab_offset());
+      join
+  endtask
+
+  // Common procedures
+
+  task automatic set_readies(int disp, int tex, int sb, int burst = 1);
+    disp_ready_percent = disp;
+    tex_ready_percent = tex;
+    sb_ready_percent = sb;
+    ready_burst = burst;
+  endtask
+
+  task automatic program_key(int entry, int bin, key_t key);
+    config_write(ADDR_BIN_TABLE + 12'(4 * entry), table_word(1'b1, 5'(bin), key.layout, key.shader));
+  endtask
+
+  function automatic key_t key_of(int shader, int layout);
+    key_t key;
+    key.shader = 10'(shader);
+    key.layout = 3'(layout);
+    return key;
+  endfunction
+
+  // map table entries to bins
+  task automatic program_bins(int bin_list[$]);
+    keys.delete();
+    foreach (bin_list[i]) begin
+      key_t key;
+      key = key_of(16 * i + 5, i % 8);
+      program_key(i, bin_list[i] % model.n_bins, key);
+      keys.push_back(key);
+    end
+  endtask
+
+  task automatic set_age_limit(int bin, int limit);
+    reg_write(ADDR_AGE_LIMIT + 12'(4 * bin), 32'(limit));
+  endtask
+
+  function automatic bit quiet();
+    return model.rays_held() == 0 && model.entries_held() == 0 && model.waves_open() == 0 && launcher.size() == 0
+           && !cmpl_busy && !offer_busy[0] && !offer_busy[1] && directed[0].size() == 0 && directed[1].size() == 0
+           && cmpl_directed.size() == 0 && !disp_valid && !tex_valid && !sb_valid;
+  endfunction
+
+  task automatic wait_quiet(int timeout, string what);
+    int settled;
+    settled = 0;
+    for (int cycle = 0; settled < 8; cycle++) begin
+      core_step();
+      settled = quiet() ? settled + 1 : 0;
+      if (cycle == timeout) begin
+        fail($sformatf("%s: not quiet after %0d cycles (%0d rays, %0d entries, %0d open waves, %0d completions waiting)",
+                       what, timeout, model.rays_held(), model.entries_held(), model.waves_open(), launcher.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_directed(int timeout);
+    for (int cycle = 0; cycle < timeout; cycle++) begin
+      if (directed[0].size() == 0 && directed[1].size() == 0 && !offer_busy[0] && !offer_busy[1])
+        return;
+      core_step();
+    end
+    fail("directed rays not accepted in time");
+  endtask
+
+  // Wait for every held ray to leave
+  task automatic wait_dispatched(int timeout);
+    for (int cycle = 0; cycle < timeout; cycle++) begin
+      if (model.rays_held() == 0 && !disp_valid && !offer_busy[0] && !offer_busy[1])
+        return;
+      core_step();
+    end
+    fail("held rays not dispatched in time");
+  endtask
+
+  // withdraw rays not yet accepted
+  task automatic withdraw_offers();
+    for (int port = 0; port < 2; port++) begin
+      foreach (directed[port][i])
+        release_wave(int'(record_wave(directed[port][i].record)));
+      directed[port].delete();
+      if (offer_busy[port] && !offer_taken[port]) begin
+        release_wave(int'(record_wave(offer_record[port])));
+        offer_busy[port] = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic int take_wave_parity(int parity);
+    foreach (wave_pool[i])
+      if (wave_pool[i] % 2 == parity && wave_hold[wave_pool[i]] == 0) begin
+        int wave;
+        wave = wave_pool[i];
+        wave_pool.delete(i);
+        wave_taken[wave] = 1'b1;
+        return wave;
+      end
+    return -1;
+  endfunction
+
+  // finish open uses, then flush
+  task automatic drain(string what, int timeout = 6000);
+    ingress_finish = 1'b1;
+    for (int cycle = 0; cycle < timeout && (active_waves.size() > 0 || offer_busy[0] || offer_busy[1]); cycle++)
+      core_step();
+    ingress_mode = INGRESS_DIRECTED;
+    set_flush(1'b1);
+    wait_quiet(timeout, what);
+    set_flush(1'b0);
+    ingress_finish = 1'b0;
+  endtask
+
+  task automatic check_counters(string what);
+    note($sformatf("%s: counters %0d rays, %0d env, %0d unmatched, %0d full, %0d aged, %0d batches, %0d completions, %0d tokens, %0d dropped",
+                   what, model.counter[RAYS_IN], model.counter[ENV_RAYS], model.counter[UNMATCHED], model.counter[FULL_WAVES],
+                   model.counter[AGED_WAVES], model.counter[TEX_BATCHES], model.counter[COMPLETIONS], model.counter[TOKENS],
+                   model.counter[DROPPED]));
+    for (int i = 0; i < COUNTERS; i++)
+      reg_check(ADDR_COUNTERS + 12'(4 * i));
+    reg_check(ADDR_STATUS);
+  endtask
+
+  task automatic send_ray(int port, logic [127:0] record, bit together = 1'b0);
+    directed[port].push_back('{record, together});
+  endtask
+
+  // send a one-ray wave
+  task automatic send_single(int port, key_t key, bit env = 1'b0, output int wave);
+    wave = take_wave();
+    send_ray(port, build_ray(wave, 1'b1, key, env));
+  endtask
+
+  // measure the bank read from every start bank
+  task automatic measure_bank_reads(string what);
+    int bin;
+    logic [31:0] saved_entry;
+    logic [31:0] saved_limit;
+    key_t probe_key;
+    ingress_mode = INGRESS_DIRECTED;
+    return_mode = RETURN_PAIRS;
+    return_delay_min = 2;
+    return_delay_max = 2;
+    set_readies(100, 100, 100);
+    disp_drop_every = 0;
+    wait_quiet(3000, {what, " before the bank reads"});
+    bin = random.below(model.n_bins);
+    probe_key = key_of(10'h3FF, 7);
+    saved_entry = model.bin_table[31];
+    saved_limit = 32'(model.age_limit[bin]);
+    program_key(31, bin, probe_key);
+    set_age_limit(bin, 0);
+    note($sformatf("%s: bank reads through bin %0d", what, bin));
+    for (int probe = 0; probe < 16; probe++) begin
+      int wave;
+      int logged;
+      int slot;
+      int bank;
+      int cycles;
+      wave_log_t entry;
+      wait_quiet(500, "bank read probe");
+      slot = model.bin_accepted[bin] % model.depth;
+      bank = (slot + 2 * bin) % 16;
+      logged = model.wave_log.size();
+      send_single(random.below(2), probe_key, 1'b0, wave);
+      for (int cycle = 0; cycle < 200 && model.wave_log.size() == logged; cycle++)
+        core_step();
+      if (model.wave_log.size() == logged) begin
+        fail($sformatf("probe ray to bin %0d never dispatched", bin));
+        return;
+      end
+      entry = model.wave_log[logged];
+      cycles = int'(entry.registered - entry.first_accepted) - REQUEST_DELAY;
+      bank_read_by_bank[bank] = cycles;
+      if (bank_reads_measured == 0 || cycles < bank_read_min)
+        bank_read_min = cycles;
+      if (bank_reads_measured == 0 || cycles > bank_read_max)
+        bank_read_max = cycles;
+      bank_reads_measured++;
+      if (cycles != READ_CYCLES)
+        fail($sformatf("bank %0d (slot %0d of bin %0d): read took %0d cycles, expected %0d", bank, slot, bin, cycles, READ_CYCLES));
+    end
+    begin
+      string line;
+      line = "";
+      for (int bank = 0; bank < 16; bank++)
+        line = {line, $sformatf(" %0d", bank_read_by_bank[bank])};
+      note($sformatf("%s: bank read cycles by bank:%s", what, line));
+    end
+    wait_quiet(500, "bank read probe");
+    config_write(ADDR_BIN_TABLE + 12'(4 * 31), saved_entry);
+    set_age_limit(bin, int'(saved_limit));
+  endtask
+
+  // set random traffic
+  task automatic random_traffic(int offer, int gap, int active, int smallest, int largest, int env, int unmatched);
+    offer_percent = offer;
+    gap_percent = gap;
+    active_limit = active;
+    size_min = smallest;
+    size_max = largest;
+    env_percent = env;
+    unmatched_percent = unmatched;
+    together_percent = 40;
+    octant_pick = -1;
+    ingress_finish = 1'b0;
+    ingress_mode = INGRESS_RANDOM;
+  endtask
+
+  task automatic random_returns(int percent, int delay_min, int delay_max, int duplicates, int singles);
+    return_percent = percent;
+    return_delay_min = delay_min;
+    return_delay_max = delay_max;
+    duplicate_percent = duplicates;
+    single_percent = singles;
+    return_mode = RETURN_RANDOM;
+  endtask
+
+  task automatic run_cycles(int cycles, string what);
+    for (int done = 0; done < cycles; done += 500) begin
+      core_step(cycles - done < 500 ? cycles - done : 500);
+      note($sformatf("%s: %0d cycles, %0d rays in, %0d out, %0d entries, %0d tokens", what, done + 500 < cycles ? done + 500 : cycles,
+                     total_rays_in, total_rays_out, total_entries, total_tokens));
+    end
+  endtask
+
+  // reset, then read the bin count from the map
+  task automatic start_run();
+    logic [31:0] data;
+    fab_step(10);
+    fork
+      begin
+        #(core_offset());
+        core_rst_n = 1'b1;
+      end
+      begin
+        @(posedge fab_clk);
+        #(fab_offset());
+        fab_rst_n = 1'b1;
+      end
+    join
+    fab_step(4);
+    core_step(4);
+    reg_read(ADDR_ID, data, 2);
+    for (int count = MAX_BINS; count >= 16; count--) begin
+      int id;
+      ahb_access_t access;
+      ahb_issue(1'b0, ADDR_AGE_LIMIT + 12'(4 * (count - 1)), 32'd0, id, 3'b010, -1);
+      ahb_wait(id, access);
+      if (!access.error) begin
+        model.n_bins = count;
+        model.depth = 16 * (256 / count);
+        break;
+      end
+    end
+    note($sformatf("test %s, seed %0d, N_BINS %0d, ring depth %0d, core period %0.3f ns", test_name, seed, model.n_bins,
+                   model.depth, core_period));
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    int bin_list[$];
+    int uses_min;
+    longint start_edge;
+    longint start_in;
+    longint start_out;
+    longint start_completions;
+    longint start_tokens;
+    longint window;
+    real ingress_rate;
+    real dispatch_rate;
+    real completion_rate;
+    real token_rate;
+    deadline_ns = 60000.0;
+
+    bin_list = '{3, 4, 9, 12, 17, 22, 26, 31};
+    foreach (bin_list[i])
+      bin_list[i] = bin_list[i] % model.n_bins;
+    program_bins(bin_list);
+    foreach (stream_keys[i])
+      stream_keys[i] = keys[i];
+    set_readies(100, 100, 100);
+    return_mode = RETURN_PAIRS;
+    return_delay_min = 8;
+    return_delay_max = 8;
+    stream_wave_size = 16;
+    stream_total = 16 * 4 * WAVES;
+    stream_count = 0;
+    note($sformatf("workload: %0d rays in waves of %0d, 8 bins in turn, 25%% env, completions as returned beats",
+                   stream_total, stream_wave_size));
+    ingress_mode = INGRESS_STREAM;
+
+    // measure from a quarter of the stream to its end
+    while (stream_count < stream_total / 4)
+      core_step();
+    start_edge = core_edge;
+    start_in = total_rays_in;
+    start_out = total_rays_out;
+    start_completions = total_completions;
+    start_tokens = total_tokens;
+    stream_starved = 0;
+    cmpl_ready_low_cycles = 0;
+    ingress_stall_cycles = 0;
+    while (stream_count < stream_total) begin
+      core_step(256);
+      if (stream_count % 2048 < 512)
+        note($sformatf("workload: %0d of %0d rays offered, %0d dispatched, %0d tokens", stream_count, stream_total,
+                       total_rays_out, total_tokens));
+      if ($realtime > deadline_ns - 5000.0)
+        break;
+    end
+    window = core_edge - start_edge;
+    ingress_rate = real'(total_rays_in - start_in) / real'(window);
+    dispatch_rate = real'(total_rays_out - start_out) / real'(window);
+    completion_rate = real'(total_completions - start_completions) / real'(window);
+    token_rate = real'(total_tokens - start_tokens) / real'(window);
+    note($sformatf("workload: steady window of %0d cycles from core edge %0d", window, start_edge));
+    note($sformatf("workload: in the window ingress was not ready in %0d cycles, no wave number was free in %0d, cmpl_ready was low in %0d",
+                   ingress_stall_cycles, stream_starved, cmpl_ready_low_cycles));
+    $display("FIGURE ingress_rays_per_cycle %0.4f", ingress_rate);
+    $display("FIGURE dispatch_rays_per_cycle %0.4f", dispatch_rate);
+    $display("FIGURE completions_per_cycle %0.4f", completion_rate);
+    $display("FIGURE tokens_per_cycle %0.4f", token_rate);
+    $display("FIGURE steady_start_ns %0.1f", real'(start_edge) * core_period);
+    $display("FIGURE steady_end_ns %0.1f", real'(core_edge) * core_period);
+    if (ingress_rate < 2.0)
+      fail($sformatf("ingress sustained %0.4f rays per cycle, below 2", ingress_rate));
+    if (dispatch_rate < 1.99)
+      fail($sformatf("dispatch sustained %0.4f rays per cycle, below 2", dispatch_rate));
+
+    ingress_mode = INGRESS_DIRECTED;
+    drain("workload drain");
+    $display("FIGURE cycles %0d", core_edge);
+    uses_min = 1 << 30;
+    for (int w = 0; w < WAVES; w++)
+      if (model.uses[w] < uses_min)
+        uses_min = model.uses[w];
+    $display("FIGURE wave_uses_min %0d", uses_min);
+    if (uses_min < 3)
+      fail($sformatf("some wave number was used only %0d times", uses_min));
+    check_counters("workload");
+    measure_bank_reads("workload");
+  endtask
+
+  task automatic test_backpressure();
+    int bin_list[$];
+    deadline_ns = 40000.0;
+    note("backpressure: random bins and wave sizes, random ready on every output");
+
+    // program a random table with a repeated key
+    for (int i = 0; i < 16; i++)
+      bin_list.push_back(random.below(model.n_bins));
+    program_bins(bin_list);
+    program_key(16, (bin_list[3] + 1) % model.n_bins, keys[3]);
+    config_write(ADDR_DEFAULT_BIN, 32'(random.below(32)));
+    for (int b = 0; b < model.n_bins; b++)
+      set_age_limit(b, random.chance(30) ? random.range(0, 3) : random.range(20, 400));
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'(random.range(40, 300)));
+
+    random_traffic(85, 10, random.range(2, 8), 1, 32, 30, 10);
+    random_returns(80, 2, 80, 5, 25);
+    for (int phase = 0; phase < 6; phase++) begin
+      if (phase == 4) begin
+        note("backpressure: full flow with a one-cycle disp_ready drop every 37 cycles");
+        set_readies(100, 100, 100);
+        disp_drop_every = 37;
+        random_traffic(100, 0, 8, 32, 32, 20, 0);
+      end else begin
+        set_readies(random.range(30, 95), random.range(30, 95), random.range(30, 95), random.range(1, 12));
+        disp_drop_every = 0;
+        note($sformatf("backpressure phase %0d: ready %0d%% disp, %0d%% tex, %0d%% sb, bursts up to %0d", phase,
+                       disp_ready_percent, tex_ready_percent, sb_ready_percent, ready_burst));
+      end
+      run_cycles(700, "backpressure");
+      if (phase == 4)
+        random_traffic(85, 10, 6, 1, 32, 30, 10);
+    end
+    disp_drop_every = 0;
+    set_readies(100, 100, 100);
+    drain("backpressure drain");
+    check_counters("backpressure");
+    measure_bank_reads("after back-pressure");
+  endtask
+
+  // time one wave on a fresh bin
+  task automatic exact_wave(int bin, int limit, int rays, string what);
+    key_t key;
+    int logged;
+    int wave;
+    longint expected;
+    wave_log_t entry;
+    key = key_of(10'h100 + bin, 3);
+    program_key(8 + bin % 16, bin, key);
+    set_age_limit(bin, limit);
+    wait_quiet(500, what);
+    logged = model.wave_log.size();
+    wave = take_wave();
+    for (int i = 0; i < rays; i++)
+      send_ray(i % 2, build_ray(wave, i == rays - 1, key, 1'b0), i == rays - 1 && i % 2 == 1);
+    for (int cycle = 0; cycle < limit + 200 && model.wave_log.size() == logged; cycle++)
+      core_step();
+    if (model.wave_log.size() == logged) begin
+      fail($sformatf("%s: no wave left bin %0d", what, bin));
+      return;
+    end
+    entry = model.wave_log[logged];
+    expected = rays == WAVE_RAYS ? entry.last_accepted + LEAVE_DELAY : entry.first_accepted + LEAVE_DELAY + limit;
+    note($sformatf("%s: bin %0d limit %0d: %0d rays registered %0d cycles after the first was accepted", what, bin, limit,
+                   entry.rays, entry.registered - entry.first_accepted));
+    if (entry.bin != bin || entry.rays != rays || entry.registered != expected)
+      fail($sformatf("%s: expected %0d rays of bin %0d at +%0d, got %0d rays of bin %0d at +%0d", what, rays, bin,
+                     expected - entry.first_accepted, entry.rays, entry.bin, entry.registered - entry.first_accepted));
+    wait_quiet(500, what);
+  endtask
+
+  // fill a bin with one-ray waves
+  task automatic fill_bin(int port, key_t key, int count);
+    for (int i = 0; i < count; i++) begin
+      int wave;
+      send_single(port, key, 1'b0, wave);
+    end
+  endtask
+
+  function automatic int wave_order(int first, int bin);
+    for (int i = first; i < model.wave_log.size(); i++)
+      if (model.wave_log[i].bin == bin)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic test_aging();
+    key_t key_a;
+    key_t key_b;
+    key_t key_c;
+    key_t key_d;
+    key_t key_e;
+    int logged;
+    int order[5];
+    int bin_list[5];
+    deadline_ns = 40000.0;
+    ingress_mode = INGRESS_DIRECTED;
+    return_mode = RETURN_PAIRS;
+    return_delay_min = 3;
+    return_delay_max = 3;
+    set_readies(100, 100, 100);
+
+    // time single waves on fresh bins
+    note("aging: single rays, pairs and odd waves on fresh bins");
+    exact_wave(1, 0, 1, "limit 0, one ray");
+    exact_wave(2, 1, 1, "limit 1, one ray");
+    exact_wave(3, 7, 1, "limit 7, one ray");
+    exact_wave(4, 0, 2, "limit 0, two rays in one cycle");
+    exact_wave(5, 1, 2, "limit 1, two rays in one cycle");
+    exact_wave(6, 40, 5, "limit 40, five rays");
+    exact_wave(7, 40, 31, "limit 40, 31 rays");
+    exact_wave(8, 500, 32, "full wave before its limit");
+
+    // run limits 0 and 1 under a trickle
+    note("aging: limits 0 and 1 under a steady trickle");
+    keys.delete();
+    keys.push_back(key_of(10'h101, 3));
+    keys.push_back(key_of(10'h102, 3));
+    keys.push_back(key_of(10'h105, 3));
+    set_age_limit(1, 0);
+    set_age_limit(2, 1);
+    set_age_limit(5, 1);
+    random_traffic(60, 20, 3, 1, 7, 0, 0);
+    run_cycles(600, "aging trickle");
+    random_traffic(100, 0, 4, 1, 32, 0, 0);
+    run_cycles(400, "aging burst");
+    ingress_finish = 1'b1;
+    wait_quiet(2000, "aging trickle");
+    ingress_mode = INGRESS_DIRECTED;
+
+    // send one-ray waves back to back
+    note("aging: one-ray waves in consecutive cycles");
+    for (int b = 10; b < 16; b++) begin
+      program_key(b, b, key_of(10'h100 + b, 3));
+      set_age_limit(b, 0);
+    end
+    for (int i = 0; i < 24; i++) begin
+      int wave;
+      send_single(i % 2, key_of(10'h100 + 10 + i % 6, 3), 1'b0, wave);
+    end
+    wait_quiet(1000, "one-ray waves");
+
+    // check pick order with dispatch stalled
+    note("aging: pick order with the dispatch port stalled");
+    bin_list = '{20, 5, 12, 14, 13};
+    key_a = key_of(10'h120, 1);
+    key_b = key_of(10'h121, 1);
+    key_c = key_of(10'h122, 1);
+    key_d = key_of(10'h123, 1);
+    key_e = key_of(10'h124, 1);
+    program_key(20, bin_list[0] % model.n_bins, key_a);
+    program_key(21, bin_list[1] % model.n_bins, key_b);
+    program_key(22, bin_list[2] % model.n_bins, key_c);
+    program_key(23, bin_list[3] % model.n_bins, key_d);
+    program_key(24, bin_list[4] % model.n_bins, key_e);
+    foreach (bin_list[i])
+      set_age_limit(bin_list[i] % model.n_bins, 30000);
+    wait_quiet(500, "pick order");
+    set_readies(0, 100, 100);
+    logged = model.wave_log.size();
+    fill_bin(0, key_c, 1);
+    wait_directed(100);
+    core_step(3);
+    fill_bin(0, key_a, 16);
+    fill_bin(1, key_a, 16);
+    wait_directed(200);
+    fill_bin(0, key_b, 16);
+    fill_bin(1, key_b, 16);
+    wait_directed(200);
+    fill_bin(0, key_c, 16);
+    fill_bin(1, key_c, 15);
+    wait_directed(200);
+    fill_bin(0, key_d, 32);
+    fill_bin(1, key_e, 32);
+    wait_directed(200);
+    core_step(40);
+    set_readies(100, 100, 100);
+    wait_quiet(2000, "pick order");
+    foreach (bin_list[i])
+      order[i] = wave_order(logged, bin_list[i] % model.n_bins);
+    note($sformatf("aging: waves left in log order %0d %0d %0d %0d %0d for bins %0d %0d %0d %0d %0d", order[0], order[1],
+                   order[2], order[3], order[4], bin_list[0], bin_list[1], bin_list[2], bin_list[3], bin_list[4]));
+    if (!(order[0] < order[2] && order[2] < order[1] && order[1] < order[4] && order[4] < order[3]))
+      fail("bins did not leave oldest first with ties to the lower bin number");
+
+    // hold bins and octants, then flush
+    note("aging: held bins and octants, then flush");
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd30000);
+    logged = model.wave_log.size();
+    begin
+      int batches;
+      int held[3];
+      held = '{21, 22, 23};
+      batches = model.batch_log.size();
+      foreach (held[i]) begin
+        program_key(25 + i, held[i] % model.n_bins, key_of(10'h130 + i, 2));
+        set_age_limit(held[i] % model.n_bins, 30000);
+      end
+      for (int i = 0; i < 3; i++) begin
+        for (int ray = 0; ray < 3 + 2 * i; ray++) begin
+          int wave;
+          wave = take_wave();
+          send_ray(ray % 2, build_ray(wave, 1'b1, key_of(10'h130 + 2 - i, 2), ray % 2 == 0));
+        end
+        wait_directed(100);
+        core_step(5);
+      end
+      core_step(200);
+      if (model.wave_log.size() != logged || model.batch_log.size() != batches)
+        fail("a bin or octant left before its age limit without flush");
+      reg_check(ADDR_STATUS);
+      set_flush(1'b1);
+      wait_quiet(1000, "flush");
+      set_flush(1'b0);
+      if (model.wave_log.size() != logged + 3)
+        fail($sformatf("flush sent %0d waves, expected 3", model.wave_log.size() - logged));
+      else if (!(model.wave_log[logged].first_accepted < model.wave_log[logged + 1].first_accepted
+                 && model.wave_log[logged + 1].first_accepted < model.wave_log[logged + 2].first_accepted))
+        fail("flushed bins did not leave oldest first");
+    end
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd1024);
+    check_counters("aging");
+    measure_bank_reads("aging");
+  endtask
+
+  task automatic test_octants();
+    key_t key;
+    int batches;
+    int wave;
+    longint start_edge;
+    longint start_in;
+    int order[3];
+    deadline_ns = 40000.0;
+    ingress_mode = INGRESS_DIRECTED;
+    return_mode = RETURN_PAIRS;
+    return_delay_min = 3;
+    return_delay_max = 3;
+    set_readies(100, 100, 100);
+    key = key_of(10'h150, 4);
+    program_key(0, 7 % model.n_bins, key);
+    set_age_limit(7 % model.n_bins, 0);
+    keys.delete();
+    keys.push_back(key);
+
+    // send a full batch
+    note("octants: a full batch of 32 from octant 3");
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd5000);
+    batches = model.batch_log.size();
+    octant_pick = 3;
+    for (int i = 0; i < 32; i++) begin
+      send_single(i % 2, key, 1'b1, wave);
+    end
+    wait_quiet(1000, "full batch");
+    if (model.batch_log.size() != batches + 1 || model.batch_log[batches].entries != 32 || model.batch_log[batches].octant != 3)
+      fail("32 entries of octant 3 did not leave as one batch");
+
+    // send an aged odd batch
+    note("octants: an aged batch of 5 from octant 6");
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd30);
+    batches = model.batch_log.size();
+    octant_pick = 6;
+    for (int i = 0; i < 5; i++)
+      send_single(i % 2, key, 1'b1, wave);
+    wait_quiet(1000, "aged batch");
+    if (model.batch_log.size() != batches + 1 || model.batch_log[batches].entries != 5)
+      fail("5 entries of octant 6 did not leave as one aged batch");
+    else if (model.batch_log[batches].registered > model.batch_log[batches].first_accepted + 30 + 40)
+      fail($sformatf("aged batch registered %0d cycles after its first entry, limit 30",
+                     model.batch_log[batches].registered - model.batch_log[batches].first_accepted));
+
+    // check order under random traffic
+    note("octants: mixed traffic, order within each octant");
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd60);
+    random_traffic(90, 5, 6, 1, 32, 50, 0);
+    random_returns(90, 2, 30, 0, 10);
+    set_readies(100, 60, 100, 6);
+    run_cycles(800, "octant order");
+    drain("octant order");
+
+    // check oldest octant first
+    note("octants: oldest first with tex_ready low");
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd5000);
+    set_readies(100, 0, 100);
+    return_mode = RETURN_PAIRS;
+    batches = model.batch_log.size();
+    octant_pick = 7;
+    send_single(0, key, 1'b1, wave);
+    wait_directed(100);
+    core_step(3);
+    octant_pick = 2;
+    for (int i = 0; i < 32; i++)
+      send_single(i % 2, key, 1'b1, wave);
+    wait_directed(300);
+    octant_pick = 5;
+    for (int i = 0; i < 32; i++)
+      send_single(i % 2, key, 1'b1, wave);
+    wait_directed(300);
+    octant_pick = 7;
+    for (int i = 0; i < 31; i++)
+      send_single(i % 2, key, 1'b1, wave);
+    wait_directed(300);
+    core_step(40);
+    set_readies(100, 100, 100);
+    wait_quiet(2000, "octant order");
+    order = '{-1, -1, -1};
+    for (int i = batches; i < model.batch_log.size(); i++)
+      for (int j = 0; j < 3; j++)
+        if (order[j] < 0 && model.batch_log[i].octant == (j == 0 ? 2 : j == 1 ? 7 : 5))
+          order[j] = i;
+    if (!(order[0] >= 0 && order[0] < order[1] && order[1] < order[2]))
+      fail($sformatf("octant batches left in order %0d %0d %0d, expected octant 2, then 7, then 5", order[0], order[1], order[2]));
+
+    // Port 0 feeds the lower octant, so either reading of the tie rule sends it first.
+    note("octants: equally old octants 1 and 4");
+    set_readies(100, 0, 100);
+    batches = model.batch_log.size();
+    for (int i = 0; i < 32; i++) begin
+      octant_pick = 1;
+      send_single(0, key, 1'b1, wave);
+      octant_pick = 4;
+      send_single(1, key, 1'b1, wave);
+    end
+    wait_directed(300);
+    core_step(40);
+    set_readies(100, 100, 100);
+    wait_quiet(2000, "octant tie");
+    if (model.batch_log.size() != batches + 2 || model.batch_log[batches].octant != 1)
+      fail("of two equally old octants, octant 1 did not leave first");
+
+    // fill octant 1 with tex_ready low
+    note("octants: octant 1 full with tex_ready low");
+    set_readies(100, 0, 100);
+    random_traffic(100, 0, 4, 8, 32, 100, 0);
+    octant_pick = 1;
+    ingress_stall_cycles = 0;
+    core_step(400);
+    if (ingress_stall_cycles < 100)
+      fail($sformatf("ingress stalled only %0d cycles with octant 1 full", ingress_stall_cycles));
+    note($sformatf("octants: ingress stalled %0d of 400 cycles, %0d entries held", ingress_stall_cycles, model.entries_held()));
+    set_readies(100, 100, 100);
+    octant_pick = -1;
+    drain("octant full");
+
+    // send every ray with env
+    note("octants: every ray with env");
+    random_traffic(100, 0, 8, 16, 32, 100, 0);
+    return_mode = RETURN_PAIRS;
+    start_edge = core_edge;
+    start_in = total_rays_in;
+    core_step(600);
+    note($sformatf("octants: %0.3f rays per cycle with every ray carrying env",
+                   real'(total_rays_in - start_in) / real'(core_edge - start_edge)));
+    drain("env share");
+    check_counters("octants");
+    measure_bank_reads("octants");
+  endtask
+
+  task automatic wait_tokens(int wave, int next, int timeout, string what);
+    for (int cycle = 0; cycle < timeout; cycle++) begin
+      if (next < 0 ? !model.open[wave] : model.next_token[wave] >= next)
+        return;
+      core_step();
+    end
+    fail($sformatf("%s: tokens of wave %0d did not reach %0d (next token %0d, done %08h, %0d completion beats waiting, cmpl_ready %b, sb_valid %b)",
+                   what, wave, next, model.next_token[wave], model.done[wave], cmpl_directed.size() + int'(cmpl_busy), cmpl_ready, sb_valid));
+  endtask
+
+  task automatic send_completion(int wave0, int seq0, int wave1 = -1, int seq1 = 0);
+    completion_beat_t beat;
+    beat.slots = wave1 < 0 ? 2'b01 : 2'b11;
+    beat.wave[0] = wave0;
+    beat.seq[0] = seq0;
+    beat.wave[1] = wave1 < 0 ? 0 : wave1;
+    beat.seq[1] = seq1;
+    cmpl_directed.push_back(beat);
+  endtask
+
+  // send one use of a wave
+  task automatic directed_use(int count, key_t key, int wave);
+    for (int i = 0; i < count; i++)
+      send_ray(i % 2, build_ray(wave, i == count - 1, key, 1'b0), i == count - 1 && i % 2 == 1);
+    wait_directed(200);
+  endtask
+
+  // take over the completions of held rays
+  task automatic hold_returns();
+    wait_dispatched(500);
+    launcher.delete();
+    return_mode = RETURN_DIRECTED;
+  endtask
+
+  task automatic test_completions();
+    key_t key;
+    int first;
+    int second;
+    int stray;
+    int dropped;
+    int bin_list[$];
+    deadline_ns = 40000.0;
+    set_readies(100, 100, 100);
+    bin_list = '{2, 6, 11, 19};
+    program_bins(bin_list);
+    for (int b = 0; b < model.n_bins; b++)
+      set_age_limit(b, 20);
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd100);
+    key = keys[0];
+
+    // return completions at random
+    note("completions: random order, duplicates and single-slot beats");
+    random_traffic(80, 10, 8, 1, 32, 20, 5);
+    random_returns(85, 1, 120, 8, 30);
+    run_cycles(1500, "completions random");
+    note("completions: tokens stalled, completion queues fill");
+    cmpl_ready_low_cycles = 0;
+    set_readies(100, 100, 0);
+    run_cycles(500, "completions stalled");
+    note($sformatf("completions: cmpl_ready low for %0d of 500 cycles with sb_ready low", cmpl_ready_low_cycles));
+    set_readies(100, 100, 100);
+    drain("completions random");
+
+    // send stale and out-of-range completions
+    note("completions: directed stale cases");
+    ingress_mode = INGRESS_DIRECTED;
+    return_mode = RETURN_HOLD;
+    dropped = int'(model.counter[DROPPED]);
+    stray = take_wave();
+    first = take_wave();
+    directed_use(4, key, first);
+    hold_returns();
+    send_completion(stray, 3);
+    send_completion(first, 2);
+    send_completion(first, 0);
+    wait_tokens(first, 1, 100, "release of seq 0");
+    send_completion(first, 0);
+    send_completion(first, 1, first, 1);
+    wait_tokens(first, 3, 100, "release of seq 1 and 2");
+    send_completion(first, 5);
+    send_completion(first, 3);
+    wait_tokens(first, -1, 100, "final token");
+    send_completion(first, 0);
+    core_step(20);
+    release_wave(stray);
+    if (int'(model.counter[DROPPED]) - dropped != 5)
+      fail($sformatf("stale cases dropped %0d completions, expected 5", int'(model.counter[DROPPED]) - dropped));
+
+    // use the stale wave again
+    note("completions: wave used again after a stale completion");
+    foreach (wave_pool[i])
+      if (wave_pool[i] == first) begin
+        wave_pool.delete(i);
+        break;
+      end
+    wave_taken[first] = 1'b1;
+    return_mode = RETURN_HOLD;
+    directed_use(2, key, first);
+    hold_returns();
+    send_completion(first, 1);
+    core_step(60);
+    if (!model.open[first] || model.next_token[first] != 0)
+      fail("a token of the reused wave left before its seq 0 completed");
+    send_completion(first, 0);
+    wait_tokens(first, -1, 100, "reused wave");
+
+    // repeat seq 0 while the final token waits
+    note("completions: duplicate of seq 0 while the final token waits");
+    return_mode = RETURN_HOLD;
+    second = take_wave();
+    directed_use(3, key, second);
+    hold_returns();
+    set_readies(100, 100, 0);
+    send_completion(second, 0, second, 1);
+    send_completion(second, 2);
+    core_step(30);
+    send_completion(second, 0);
+    core_step(30);
+    dropped = int'(model.counter[DROPPED]);
+    set_readies(100, 100, 100);
+    wait_tokens(second, -1, 100, "final token after sb_ready");
+
+    // mix wave parities in a beat
+    note("completions: same-parity and alternating-parity completions");
+    return_mode = RETURN_HOLD;
+    begin
+      int even[$];
+      int odd[$];
+      for (int i = 0; i < 8; i++) begin
+        int wave;
+        wave = take_wave_parity(0);
+        directed_use(4, key, wave);
+        even.push_back(wave);
+        wave = take_wave_parity(1);
+        directed_use(4, key, wave);
+        odd.push_back(wave);
+      end
+      hold_returns();
+      for (int seq = 0; seq < 4; seq++)
+        for (int i = 0; i < 8; i += 2)
+          send_completion(even[i], seq, even[i + 1], seq);
+      for (int seq = 0; seq < 4; seq++)
+        for (int i = 0; i < 8; i++)
+          send_completion(i % 2 == 0 ? odd[i] : even[i], seq, i % 2 == 0 ? even[i] : odd[i], seq);
+    end
+    wait_quiet(1000, "parity");
+    check_counters("completions");
+    measure_bank_reads("completions");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    int id;
+    ahb_access_t access;
+    logic [11:0] unmapped[$];
+    deadline_ns = 40000.0;
+
+    // read reset values
+    note("registers: reset values");
+    for (logic [11:0] address = 0; address <= ADDR_ENV_AGE_LIMIT; address += 4)
+      reg_check(address);
+    for (int i = 0; i < COUNTERS; i++)
+      reg_check(ADDR_COUNTERS + 12'(4 * i));
+    for (int i = 0; i < TABLE_ENTRIES; i++)
+      reg_check(ADDR_BIN_TABLE + 12'(4 * i));
+    for (int b = 0; b < model.n_bins; b++)
+      reg_check(ADDR_AGE_LIMIT + 12'(4 * b));
+
+    // write and read every register
+    note("registers: write and read back every register");
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        logic [31:0] value;
+        value = pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'd0 : random.next();
+        reg_write(ADDR_BIN_TABLE + 12'(4 * i), value);
+      end
+      for (int b = 0; b < model.n_bins; b++)
+        reg_write(ADDR_AGE_LIMIT + 12'(4 * b), pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'd0 : random.next());
+      reg_write(ADDR_DEFAULT_BIN, pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'd0 : random.next());
+      reg_write(ADDR_ENV_AGE_LIMIT, pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'd0 : random.next());
+      reg_write(ADDR_CONTROL, pass == 0 ? 32'hFFFF_FFFB : pass == 1 ? 32'd0 : 32'h3);
+      for (int i = 0; i < TABLE_ENTRIES; i++)
+        reg_check(ADDR_BIN_TABLE + 12'(4 * i));
+      for (int b = 0; b < model.n_bins; b++)
+        reg_check(ADDR_AGE_LIMIT + 12'(4 * b));
+      reg_check(ADDR_DEFAULT_BIN);
+      reg_check(ADDR_ENV_AGE_LIMIT);
+      reg_check(ADDR_CONTROL);
+    end
+    reg_write(ADDR_CONTROL, 32'd1);
+    reg_write(ADDR_DEFAULT_BIN, 32'd0);
+    for (int i = 0; i < TABLE_ENTRIES; i++)
+      reg_write(ADDR_BIN_TABLE + 12'(4 * i), 32'd0);
+    for (int b = 0; b < model.n_bins; b++)
+      reg_write(ADDR_AGE_LIMIT + 12'(4 * b), 32'd1024);
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd1024);
+
+    // write read-only registers
+    note("registers: writes to read-only registers");
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_STATUS, 32'h0);
+    for (int i = 0; i < COUNTERS; i++)
+      reg_write(ADDR_COUNTERS + 12'(4 * i), random.next());
+    reg_check(ADDR_ID);
+    reg_check(ADDR_STATUS);
+    for (int i = 0; i < COUNTERS; i++)
+      reg_check(ADDR_COUNTERS + 12'(4 * i));
+
+    // provoke ERROR responses
+    note("registers: wrong sizes, unaligned and unmapped offsets");
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        ahb_issue(1'b1, ADDR_DEFAULT_BIN, 32'h1F, id, 3'(size));
+        ahb_wait(id, access);
+        ahb_issue(1'b0, ADDR_ID, 32'h0, id, 3'(size));
+        ahb_wait(id, access);
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_issue(1'b1, ADDR_DEFAULT_BIN + 12'(offset), 32'h1F, id);
+      ahb_wait(id, access);
+      ahb_issue(1'b0, ADDR_ID + 12'(offset), 32'h0, id);
+      ahb_wait(id, access);
+    end
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h044, 12'h048, 12'h0FC, 12'h180, 12'h1FC, 12'h2FC, 12'h300, 12'h7FC, 12'h800, 12'hFFC};
+    unmapped.push_back(ADDR_AGE_LIMIT + 12'(4 * model.n_bins));
+    foreach (unmapped[i]) begin
+      ahb_issue(1'b1, unmapped[i], 32'hFFFF_FFFF, id);
+      ahb_wait(id, access);
+      ahb_issue(1'b0, unmapped[i], 32'h0, id);
+      ahb_wait(id, access);
+    end
+    reg_check(ADDR_DEFAULT_BIN);
+    reg_check(ADDR_CONTROL);
+
+    // mix IDLE and pipelined transfers
+    note("registers: IDLE transfers and pipelined accesses");
+    ahb_idle_percent = 30;
+    for (int i = 0; i < 8; i++) begin
+      ahb_issue(1'b1, ADDR_BIN_TABLE + 12'(4 * (30 - i % 2)), random.next(), id, 3'b010, 1, 1'b1);
+      ahb_issue(1'b0, ADDR_BIN_TABLE + 12'(4 * (30 - i % 2)), 32'h0, id, 3'b010, 1, 1'b1);
+      ahb_issue(1'b0, 12'h0FC, 32'h0, id, 3'b010, 1, 1'b1);
+      ahb_issue(1'b0, ADDR_ID, 32'h0, id, 3'b010, 2, 1'b1);
+    end
+    ahb_wait(id, access);
+    ahb_results.delete();
+    ahb_idle_percent = 0;
+    reg_write(ADDR_BIN_TABLE + 12'(4 * 30), 32'd0);
+    reg_write(ADDR_BIN_TABLE + 12'(4 * 29), 32'd0);
+
+    // check table matching
+    note("registers: bin table matching and the default bin");
+    set_readies(100, 100, 100);
+    return_mode = RETURN_PAIRS;
+    return_delay_min = 4;
+    return_delay_max = 4;
+    config_write(ADDR_BIN_TABLE + 12'(4 * 5), table_word(1'b1, 5'(9 % model.n_bins), 3'd2, 10'h2A0));
+    config_write(ADDR_BIN_TABLE + 12'(4 * 3), table_word(1'b1, 5'(7 % model.n_bins), 3'd2, 10'h2A0));
+    config_write(ADDR_BIN_TABLE + 12'(4 * 4), table_word(1'b0, 5'(11 % model.n_bins), 3'd3, 10'h2A0));
+    config_write(ADDR_BIN_TABLE + 12'(4 * 6), table_word(1'b1, 5'(31), 3'd5, 10'h2A1));
+    config_write(ADDR_DEFAULT_BIN, 32'd29);
+    keys.delete();
+    keys.push_back(key_of(10'h2A0, 2));
+    keys.push_back(key_of(10'h2A0, 3));
+    keys.push_back(key_of(10'h2A1, 5));
+    keys.push_back(key_of(10'h2A1, 2));
+    random_traffic(90, 10, 6, 1, 32, 25, 20);
+    random_returns(90, 2, 40, 0, 20);
+    run_cycles(400, "binning");
+    config_write(ADDR_BIN_TABLE + 12'(4 * 3), table_word(1'b0, 5'(7 % model.n_bins), 3'd2, 10'h2A0));
+    config_write(ADDR_DEFAULT_BIN, 32'd3);
+    run_cycles(400, "binning after table change");
+
+    // access during traffic
+    note("registers: accesses during traffic");
+    for (int i = 0; i < 6; i++) begin
+      for (int c = 0; c < COUNTERS; c++)
+        reg_read(ADDR_COUNTERS + 12'(4 * c), data);
+      reg_read(ADDR_STATUS, data);
+      reg_write(ADDR_COUNTERS + 12'(4 * i), 32'h0);
+      reg_write(ADDR_ID, 32'h0);
+      reg_write(ADDR_BIN_TABLE + 12'(4 * 20), table_word(1'b1, 5'(random.below(32)), 3'(i), 10'h250));
+      reg_check(ADDR_BIN_TABLE + 12'(4 * 20));
+      reg_write(ADDR_AGE_LIMIT + 12'(4 * (7 % model.n_bins)), 32'(random.range(0, 200)));
+      reg_check(ADDR_ID);
+    end
+
+    // stop ingress with enable
+    note("registers: CONTROL.enable");
+    reg_write(ADDR_CONTROL, 32'd0);
+    core_step(100);
+    reg_check(ADDR_CONTROL);
+    reg_write(ADDR_CONTROL, 32'd1);
+    run_cycles(200, "enabled again");
+    drain("registers");
+    check_counters("registers");
+
+    // clear counters
+    note("registers: CONTROL.clear");
+    reg_write(ADDR_CONTROL, 32'd5);
+    reg_check(ADDR_CONTROL);
+    check_counters("after clear");
+    measure_bank_reads("registers");
+  endtask
+
+  task automatic test_sequence();
+    key_t key;
+    key_t other;
+    int wave;
+    int follower;
+    int bin_list[$];
+    deadline_ns = 40000.0;
+    set_readies(100, 100, 100);
+    bin_list = '{4, 8, 15, 23};
+    program_bins(bin_list);
+    key = keys[0];
+    other = keys[1];
+    for (int b = 0; b < model.n_bins; b++)
+      set_age_limit(b, 10);
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd20);
+    ingress_mode = INGRESS_DIRECTED;
+    return_mode = RETURN_PAIRS;
+    return_delay_min = 5;
+    return_delay_max = 5;
+
+    // put one wave and bin on both ports
+    note("sequence: both ports on one wave and one bin");
+    wave = take_wave();
+    for (int i = 0; i < 6; i++)
+      send_ray(i % 2, build_ray(wave, i == 5, key, i == 2), i == 5);
+    wait_quiet(500, "same wave and bin");
+
+    // idle port 1 during a last on port 0
+    note("sequence: one port idle while the other carries the last");
+    wave = take_wave();
+    follower = take_wave();
+    send_ray(1, build_ray(follower, 1'b0, other, 1'b0));
+    for (int i = 0; i < 5; i++)
+      send_ray(0, build_ray(wave, i == 4, key, 1'b0));
+    wait_directed(100);
+    send_ray(1, build_ray(follower, 1'b1, other, 1'b0));
+    wait_quiet(500, "one port idle");
+
+    // stall with a last on port 0
+    note("sequence: stall with the last of a wave on port 0");
+    wave = take_wave();
+    follower = take_wave();
+    send_ray(0, build_ray(wave, 1'b0, key, 1'b0));
+    send_ray(1, build_ray(follower, 1'b0, other, 1'b0));
+    wait_directed(100);
+    reg_write(ADDR_CONTROL, 32'd0);
+    send_ray(0, build_ray(wave, 1'b1, key, 1'b0));
+    send_ray(1, build_ray(follower, 1'b0, key, 1'b0));
+    core_step(20);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_directed(100);
+    send_ray(0, build_ray(follower, 1'b0, other, 1'b0));
+    send_ray(1, build_ray(follower, 1'b1, other, 1'b0), 1'b1);
+    wait_quiet(500, "stall with last");
+
+    // stall with a last on port 1
+    note("sequence: stall with the last on port 1 beside its wave on port 0");
+    wave = take_wave();
+    send_ray(0, build_ray(wave, 1'b0, key, 1'b0));
+    wait_directed(100);
+    reg_write(ADDR_CONTROL, 32'd0);
+    send_ray(0, build_ray(wave, 1'b0, other, 1'b0));
+    send_ray(1, build_ray(wave, 1'b1, key, 1'b0), 1'b1);
+    core_step(20);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_quiet(500, "stall with last on port 1");
+
+    // stall from a full octant
+    note("sequence: stall from a full octant");
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd5000);
+    set_readies(100, 0, 100);
+    octant_pick = 5;
+    for (int i = 0; i < 160; i++)
+      send_single(i % 2, key, 1'b1, wave);
+    for (int cycle = 0; cycle < 400 && ingress_stall_run < 20; cycle++)
+      core_step();
+    if (ingress_stall_run < 20)
+      fail("ingress did not stall with octant 5 full");
+    withdraw_offers();
+    wave = take_wave();
+    send_ray(0, build_ray(wave, 1'b0, key, 1'b0));
+    send_ray(1, build_ray(wave, 1'b1, other, 1'b1), 1'b1);
+    core_step(50);
+    if (model.seq_next[wave] != 0 || model.open[wave])
+      fail("a ray was accepted while the octant was full");
+    set_readies(100, 100, 100);
+    octant_pick = -1;
+    reg_write(ADDR_ENV_AGE_LIMIT, 32'd20);
+    wait_quiet(2000, "octant stall");
+
+    // send waves of 1 and 32 rays
+    note("sequence: waves of 1 and of 32 rays");
+    wave = take_wave();
+    for (int i = 0; i < 32; i++)
+      send_ray(i % 2, build_ray(wave, i == 31, i % 3 == 0 ? key : other, 1'b0), i == 31);
+    send_single(0, key, 1'b0, wave);
+    wait_quiet(500, "waves of 1 and 32");
+
+    // reuse four wave numbers
+    note("sequence: four wave numbers in quick reuse, both ports on one wave");
+    pool_limit = 4;
+    random_traffic(100, 15, 2, 1, 32, 10, 0);
+    random_returns(100, 1, 20, 5, 20);
+    run_cycles(1500, "quick reuse");
+    drain("quick reuse");
+    pool_limit = 0;
+    check_counters("sequence");
+    measure_bank_reads("sequence");
+  endtask
+
+  // set up reset-run traffic
+  task automatic reset_setup(bit reprogram);
+    int bin_list[$];
+    bin_list = '{1, 10, 14, 27};
+    if (reprogram) begin
+      program_bins(bin_list);
+      foreach (bin_list[i])
+        set_age_limit(bin_list[i] % model.n_bins, random.range(5, 60));
+      reg_write(ADDR_ENV_AGE_LIMIT, 32'd80);
+    end
+    random_traffic(85, 10, 6, 1, 32, 25, 5);
+    random_returns(85, 1, 40, 3, 20);
+    set_readies(random.range(60, 100), random.range(60, 100), random.range(60, 100), 4);
+  endtask
+
+  // read back the configuration
+  task automatic check_configuration();
+    reg_check(ADDR_CONTROL);
+    reg_check(ADDR_DEFAULT_BIN);
+    reg_check(ADDR_ENV_AGE_LIMIT);
+    for (int i = 0; i < 4; i++)
+      reg_check(ADDR_BIN_TABLE + 12'(4 * i));
+    for (int i = 24; i < TABLE_ENTRIES; i++)
+      reg_check(ADDR_BIN_TABLE + 12'(4 * i));
+    reg_check(ADDR_AGE_LIMIT + 12'(4 * (1 % model.n_bins)));
+    reg_check(ADDR_AGE_LIMIT + 12'(4 * (27 % model.n_bins)));
+    reg_check(ADDR_AGE_LIMIT + 12'(4 * (model.n_bins - 1)));
+  endtask
+
+  // reset `step` fabric cycles into an access
+  task automatic reset_during_access(string kind, int step, bit write, logic [11:0] address);
+    int id;
+    int follow;
+    ahb_access_t access;
+    ahb_access_t after;
+    logic [31:0] value;
+    value = table_word(1'b1, 5'(random.below(32)), 3'(random.below(8)), 10'h240 + 10'(step));
+    ahb_issue(write, address, value, id);
+    while (!(ahb_active && ahb_current.request.id == id))
+      fab_step();
+    if (step > 0)
+      fab_step(step);
+    follow = -1;
+    fork
+      pulse_reset(kind);
+      begin
+        // queue the next access while in reset
+        if (kind != "core") begin
+          fab_step(3);
+          ahb_issue(1'b0, address, 32'h0, follow);
+        end
+      end
+    join
+    if (kind == "core") begin
+      while (core_in_reset || !core_rst_n)
+        core_step();
+      ahb_issue(1'b0, address, 32'h0, follow);
+    end
+    ahb_wait(id, access);
+    ahb_wait(follow, after);
+  endtask
+
+  task automatic test_reset(string kind);
+    logic [31:0] data;
+    int id;
+    int duration;
+    ahb_access_t access;
+    deadline_ns = 60000.0;
+    reset_setup(1'b1);
+    note($sformatf("reset %s: minimum-length resets in mid-traffic from random states", kind));
+
+    // reset from random traffic states
+    for (int round = 0; round < 5; round++) begin
+      run_cycles(random.range(60, 500), $sformatf("reset %s round %0d", kind, round));
+      note($sformatf("reset %s: reset %0d at core edge %0d", kind, round, core_edge));
+      if (round == 4)
+        pulse_reset(kind, 8 + random.below(8), 8 + random.below(8));
+      else
+        pulse_reset(kind);
+      core_step(2);
+      if (kind != "fab") begin
+        reset_setup(1'b1);
+        check_configuration();
+      end else begin
+        check_configuration();
+      end
+      for (int c = 0; c < COUNTERS; c++)
+        reg_read(ADDR_COUNTERS + 12'(4 * c), data);
+    end
+
+    // step the reset through an access
+    ahb_issue(1'b0, ADDR_CONTROL, 32'd0, id);
+    ahb_wait(id, access);
+    duration = int'(access.end_edge - access.start_edge);
+    note($sformatf("reset %s: a register access takes %0d fabric cycles; stepping the reset through it", kind, duration));
+    for (int step = 0; step <= duration + 1; step++) begin
+      logic [11:0] address;
+      address = ADDR_BIN_TABLE + 12'(4 * (28 + step % 3));
+      reset_during_access(kind, step, step % 4 != 3, address);
+      if (kind != "fab")
+        reset_setup(1'b1);
+      // A replay would overwrite this write, so read it back twice.
+      reg_write(address, table_word(1'b1, 5'(step), 3'd1, 10'h260));
+      core_step(random.range(1, 30));
+      reg_check(address);
+      core_step(40);
+      reg_check(address);
+    end
+
+    // issue an address phase during the fabric reset
+    if (kind != "core") begin
+      note($sformatf("reset %s: address phase during the fabric reset with HREADY forced high", kind));
+      for (int round = 0; round < 3; round++) begin
+        int issued;
+        logic [11:0] address;
+        address = ADDR_BIN_TABLE + 12'(4 * (25 + round));
+        fork
+          pulse_reset(kind);
+          begin
+            fab_step(4);
+            hready_forced = 1'b1;
+            ahb_issue(round != 1, address, table_word(1'b1, 5'(round), 3'd6, 10'h270), issued);
+            while (!(ahb_active && ahb_current.request.id == issued))
+              @(posedge fab_clk);
+            #(0.1);
+            hready_forced = 1'b0;
+          end
+        join
+        ahb_wait(issued, access);
+        if (!access.error)
+          fail("address phase taken during the fabric reset did not end with ERROR");
+        reg_check(address);
+        reg_write(address, 32'd0);
+        core_step(30);
+        reg_check(address);
+      end
+    end
+
+    // drain and count
+    run_cycles(600, $sformatf("reset %s final traffic", kind));
+    set_readies(100, 100, 100);
+    drain($sformatf("reset %s", kind));
+    check_configuration();
+    check_counters($sformatf("reset %s", kind));
+    note($sformatf("reset %s: %0d core resets, %0d fabric resets, %0d refused accesses, %0d interrupted accesses", kind,
+                   core_resets, fab_resets, ahb_errors_seen, ahb_interrupted));
+    measure_bank_reads($sformatf("reset %s", kind));
+  endtask
+
+  // Main
+
+  initial begin
+    // set inputs and state
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    ing0_valid = 1'b0;
+    ing1_valid = 1'b0;
+    ing0_data = '0;
+    ing1_data = '0;
+    disp_ready = 1'b0;
+    cmpl_valid = 1'b0;
+    cmpl_slot_valid = '0;
+    cmpl_wave = '0;
+    cmpl_seq = '0;
+    sb_ready = 1'b0;
+    tex_ready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+    hready_forced = 1'b0;
+    errors = 0;
+    deadline_ns = 20000.0;
+    core_edge = 0;
+    fab_edge = 0;
+    core_pin_seen = 2'b00;
+    fab_pin_seen = 2'b00;
+    core_in_reset = 1'b1;
+    fab_in_reset = 1'b1;
+    fab_reset_enter_edge = 0;
+    fab_reset_leave_edge = 0;
+    core_reset_enter_time = 0.0;
+    core_reset_leave_time = 0.0;
+    core_release_edge = 0;
+    core_ready_seen = 1'b0;
+    cmpl_ready_seen = 1'b0;
+    core_resets = 0;
+    fab_resets = 0;
+    total_rays_in = 0;
+    total_rays_out = 0;
+    total_completions = 0;
+    total_tokens = 0;
+    total_entries = 0;
+    bank_read_min = 0;
+    bank_read_max = 0;
+    bank_reads_measured = 0;
+    foreach (bank_read_by_bank[i])
+      bank_read_by_bank[i] = -1;
+    ingress_mode = INGRESS_OFF;
+    ingress_pause = 1'b0;
+    ingress_finish = 1'b0;
+    offer_percent = 0;
+    gap_percent = 0;
+    active_limit = 1;
+    size_min = 1;
+    size_max = 1;
+    env_percent = 0;
+    unmatched_percent = 0;
+    together_percent = 0;
+    octant_pick = -1;
+    pool_limit = 0;
+    stream_count = 0;
+    stream_total = 0;
+    stream_wave = 0;
+    stream_env_slot = 0;
+    stream_wave_size = 16;
+    stream_starved = 0;
+    for (int port = 0; port < 2; port++) begin
+      offer_busy[port] = 1'b0;
+      offer_taken[port] = 1'b0;
+      offer_together[port] = 1'b0;
+      offer_directed[port] = 1'b0;
+      offer_record[port] = '0;
+    end
+    return_mode = RETURN_HOLD;
+    return_delay_min = 1;
+    return_delay_max = 1;
+    return_percent = 0;
+    duplicate_percent = 0;
+    single_percent = 0;
+    beats_received = 0;
+    cmpl_busy = 1'b0;
+    cmpl_taken = 1'b0;
+    cmpl_duplicate[0] = 1'b0;
+    cmpl_duplicate[1] = 1'b0;
+    disp_ready_percent = 100;
+    tex_ready_percent = 100;
+    sb_ready_percent = 100;
+    ready_burst = 1;
+    disp_drop_every = 0;
+    foreach (ready_run[i]) begin
+      ready_run[i] = 0;
+      ready_state[i] = 1'b1;
+    end
+    disp_was_valid = 1'b0;
+    disp_was_taken = 1'b0;
+    disp_was = '0;
+    disp_registered = 0;
+    disp_stall_edge = 0;
+    disp_last_first = -100;
+    tex_was_valid = 1'b0;
+    tex_was_taken = 1'b0;
+    tex_was = '0;
+    tex_registered = 0;
+    sb_was_valid = 1'b0;
+    sb_was_taken = 1'b0;
+    sb_was = '0;
+    ingress_stall_cycles = 0;
+    ingress_stall_run = 0;
+    enable_early = 1'b0;
+    enable_early_edge = 0;
+    cmpl_ready_low_cycles = 0;
+    cmpl_ready_stuck = 0;
+    cmpl_ready_fell = 0;
+    ahb_presenting = 1'b0;
+    ahb_address_taken = 1'b0;
+    ahb_active = 1'b0;
+    ahb_error_first = 1'b0;
+    ahb_idle_check = 1'b0;
+    ahb_next_id = 0;
+    ahb_idle_percent = 0;
+    ahb_errors_seen = 0;
+    ahb_interrupted = 0;
+
+    // read plusargs
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace_wave=%d", trace_wave))
+      trace_wave = -1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.943;
+    core_high = real'(int'(core_period * 500.0)) / 1000.0;
+    fab_period = 2.0;
+    random = new(seed);
+    fab_phase = real'(random.below(2000)) / 1000.0;
+    model = new(MAX_BINS);
+    pool_reset();
+    launcher_reset();
+
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "aging": test_aging();
+      "octants": test_octants();
+      "completions": test_completions();
+      "registers": test_registers();
+      "sequence": test_sequence();
+      "reset_core": test_reset("core");
+      "reset_fab": test_reset("fab");
+      "reset_both": test_reset("both");
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (enable_early)
+      fail($sformatf("a ray was accepted at core edge %0d while CONTROL.enable was 0", enable_early_edge));
+    if (bank_reads_measured > 0) begin
+      $display("FIGURE bank_read_cycles_max %0d", bank_read_max);
+      $display("FIGURE bank_read_cycles_min %0d", bank_read_min);
+    end
+    note($sformatf("%s done: %0d rays in, %0d dispatched, %0d entries, %0d completions, %0d tokens, %0d failed checks", test_name,
+                   total_rays_in, total_rays_out, total_entries, total_completions, total_tokens, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
