@@ -84,7 +84,7 @@ token is on the ``sb_`` port after edge c + 7.
      - write back, trailing-ones count, run push, drop count
    * - D
      - c + 6
-     - row kept for forwarding; run in the run queue (five entries)
+     - row kept for forwarding; run in the run queue (32 entries)
    * - output
      - c + 7
      - token beat in the ``sb_`` register, one more beat queued behind it
@@ -143,8 +143,8 @@ per cycle, because a use of a wave may have a single ray and both ingress ports 
 such waves of one parity in every cycle. A register file takes one write per cycle, so
 last events sent through the read-modify-write would need a queue of 64 entries to be
 safe. The tracker keeps last seen and the last sequence number in 256 x 6 flip-flops
-instead and reads them in stage A. The row holds only the done mask. In a first synthesis
-without placement the tracker maps to about 17,800 cells, of which 3,658 are flip-flops
+instead and reads them in stage A. The row holds only the done mask. In a synthesis
+without placement the tracker maps to about 28,200 cells, of which 4,644 are flip-flops
 and 1,536 of those hold the last fields (estimate).
 
 **Final token hold.** The final token of a wave waits while a completion of the same wave
@@ -166,7 +166,7 @@ on one address. Stage D then supplies the row.
 
 **Issue and ready.** The queue head is issued to stage A only while the run queue has room
 for every run in flight, that is while the run count plus the valid stages A, B and C is
-less than five. ``cmpl_ready`` is a register. It is set for the next cycle when, for both
+less than 32. ``cmpl_ready`` is a register. It is set for the next cycle when, for both
 register files, the queue count, plus the new entries of the live check stage and of the
 input register, minus the entry issued at this edge, plus two for a beat at this edge when
 ready is high, plus two for a beat at the next edge, is at most six.
@@ -175,6 +175,22 @@ ready is high, plus two for a beat at the next edge, is at most six.
 even and one odd completion per beat, each register file does at most one
 read-modify-write per cycle and the tracker sustains two completions and two tokens per
 cycle.
+
+**Run queue depth.** When completions of a wave return out of sequence order, most
+read-modify-writes release a single token, and the rest of the wave is released later in
+one long run. The token stage then runs at its limit of two tokens per cycle, and the
+released runs wait in the run queue. A full run queue stops the issue, the completion
+queues fill and ``cmpl_ready`` falls, so the run queue must hold the whole backlog.
+
+The queue is sized on the top-level ``workload`` test. Waves of 16 rays are
+spread over eight bins, so a returned beat from each of the first seven bins releases one
+token of its wave and a beat from the eighth releases nine. The 16 beats of the eighth
+bin push 144 tokens in 16 cycles, and 112 of them are still waiting when the single-token
+runs of the next bins start to queue behind them. With a deeper queue in simulation, the
+run count of each register file peaks at 29. Three more entries are reserved for stages
+A to C, which gives 32 entries per register file. The oldest run is kept in a head
+register and the other 31 in a store behind it, so the token stage reads flip-flops and
+not a 31-way multiplexer.
 
 
 Requirements on the neighbours

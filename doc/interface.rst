@@ -404,7 +404,15 @@ takes the waiting completions of one wave per cycle. Two completions per cycle a
 sustained when, for each parity, the completions that arrive in a cycle belong on average
 to at most one wave. Completions that come back as pairs of one wave (as a returned
 dispatch beat does), or that alternate between even and odd waves, meet this condition.
-``cmpl_ready`` falls while the completion queues are full.
+Tokens leave at two per cycle at most. The completions that free tokens which cannot leave
+yet wait as runs (groups of consecutive tokens), up to 32 per memory. When completions of
+a wave return out of order, one completion can free a long run at once, so bursts that
+free many tokens must be spread out enough for the runs to drain. ``cmpl_ready`` falls
+while the completion queues are full.
+
+A completion of one use of a wave must be accepted before the first ray of the next use
+of that wave number. A stale completion that arrives later cannot be told apart from one
+of the new use.
 
 
 Latency

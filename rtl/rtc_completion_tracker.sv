@@ -32,7 +32,12 @@ module rtc_completion_tracker (
 );
 
   localparam int QUEUE_DEPTH = 6;
-  localparam int RUN_DEPTH = 5;
+  // Size the run queue for the token backlog of out-of-order returns. Runs of one token
+  // queue up behind long runs, and the top-level workload peaks at 29 runs plus three in flight.
+  localparam int RUN_DEPTH = 32;
+  localparam int STORE_DEPTH = RUN_DEPTH - 1;
+  localparam int RUN_INDEX_BITS = $clog2(STORE_DEPTH);
+  localparam int RUN_COUNT_BITS = $clog2(RUN_DEPTH + 1);
   localparam int PENDING_BITS = 8;
 
   // Count trailing ones in log depth. A group that is all ones adds its width to the next group.
@@ -77,8 +82,8 @@ module rtc_completion_tracker (
     return (index == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
-  function automatic logic [2:0] next_run(input logic [2:0] index);
-    return (index == 3'(RUN_DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  function automatic logic [RUN_INDEX_BITS-1:0] next_run(input logic [RUN_INDEX_BITS-1:0] index);
+    return (index == RUN_INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
   // Register the ingress events
@@ -331,7 +336,7 @@ module rtc_completion_tracker (
   logic [31:0] d_new_q [2];
   logic [5:0] d_drop_count_q [2];
 
-  logic [2:0] run_count_q [2];
+  logic [RUN_COUNT_BITS-1:0] run_count_q [2];
   logic [1:0] read_enable;
   logic [63:0] read_data [2];
   logic [1:0] write_enable;
@@ -353,7 +358,8 @@ module rtc_completion_tracker (
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       pop[m] = entry_valid_q[m][queue_head_q[m]]
-               && 3'(run_count_q[m] + 3'(a_valid_q[m]) + 3'(b_valid_q[m]) + 3'(c_valid_q[m])) < 3'(RUN_DEPTH);
+               && {1'b0, run_count_q[m]} + (RUN_COUNT_BITS + 1)'(a_valid_q[m]) + (RUN_COUNT_BITS + 1)'(b_valid_q[m])
+                  + (RUN_COUNT_BITS + 1)'(c_valid_q[m]) < (RUN_COUNT_BITS + 1)'(RUN_DEPTH);
     end
   end
 
@@ -470,19 +476,29 @@ module rtc_completion_tracker (
     end
   end
 
-  // Queue the released runs
-  logic [6:0] run_row_q [2][RUN_DEPTH];
-  logic [4:0] run_next_q [2][RUN_DEPTH];
-  logic [4:0] run_last_q [2][RUN_DEPTH];
-  logic run_final_q [2][RUN_DEPTH];
-  logic [2:0] run_head_q [2];
-  logic [2:0] run_tail_q [2];
+  // Queue the released runs. The oldest run sits in its own head register, so the token
+  // stage never waits on the read multiplexer of the 31-entry store behind it.
+  logic [6:0] run_row_q [2][STORE_DEPTH];
+  logic [4:0] run_from_q [2][STORE_DEPTH];
+  logic [4:0] run_last_q [2][STORE_DEPTH];
+  logic run_final_q [2][STORE_DEPTH];
+  logic [RUN_INDEX_BITS-1:0] store_head_q [2];
+  logic [RUN_INDEX_BITS-1:0] store_tail_q [2];
+
+  logic [6:0] head_row_q [2];
+  logic [4:0] head_next_q [2];
+  logic [4:0] head_last_q [2];
+  logic [1:0] head_final_q;
 
   logic [1:0] head_valid;
   logic [6:0] head_row [2];
   logic [4:0] head_next [2];
   logic [4:0] head_last [2];
   logic [1:0] head_final;
+  logic [1:0] head_load;
+  logic [1:0] store_empty;
+  logic [1:0] store_pop;
+  logic [1:0] store_push;
   logic [1:0] hold;
   logic [1:0] eligible;
   logic [1:0] take [2];
@@ -513,11 +529,11 @@ module rtc_completion_tracker (
   // passed the live check before the wave closed and must still find the wave's bits in the row.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      head_valid[m] = run_count_q[m] != 3'd0;
-      head_row[m] = run_row_q[m][run_head_q[m]];
-      head_next[m] = run_next_q[m][run_head_q[m]];
-      head_last[m] = run_last_q[m][run_head_q[m]];
-      head_final[m] = run_final_q[m][run_head_q[m]];
+      head_valid[m] = run_count_q[m] != '0;
+      head_row[m] = head_row_q[m];
+      head_next[m] = head_next_q[m];
+      head_last[m] = head_last_q[m];
+      head_final[m] = head_final_q[m];
       hold[m] = head_final[m] && ((to_memory[m][0] && slot_row[0] == head_row[m])
                                   || (to_memory[m][1] && slot_row[1] == head_row[m]));
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
@@ -570,34 +586,54 @@ module rtc_completion_tracker (
     beat_push = |beat_slot_valid;
   end
 
+  // Refill the head from the store, or straight from stage C when the store is empty
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      store_empty[m] = run_count_q[m] <= RUN_COUNT_BITS'(1);
+      head_load[m] = !head_valid[m] || run_done[m];
+      store_pop[m] = head_load[m] && !store_empty[m];
+      store_push[m] = run_push[m] && !(head_load[m] && store_empty[m]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (reset) begin
-        run_head_q[m] <= 3'd0;
-        run_tail_q[m] <= 3'd0;
-        run_count_q[m] <= 3'd0;
+        store_head_q[m] <= '0;
+        store_tail_q[m] <= '0;
+        run_count_q[m] <= '0;
       end else begin
-        if (run_done[m]) begin
-          run_head_q[m] <= next_run(run_head_q[m]);
+        if (store_pop[m]) begin
+          store_head_q[m] <= next_run(store_head_q[m]);
         end
-        if (run_push[m]) begin
-          run_tail_q[m] <= next_run(run_tail_q[m]);
+        if (store_push[m]) begin
+          store_tail_q[m] <= next_run(store_tail_q[m]);
         end
-        run_count_q[m] <= run_count_q[m] + 3'(run_push[m]) - 3'(run_done[m]);
+        run_count_q[m] <= run_count_q[m] + RUN_COUNT_BITS'(run_push[m]) - RUN_COUNT_BITS'(run_done[m]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      if (take[m] != 2'd0 && !run_done[m]) begin
-        run_next_q[m][run_head_q[m]] <= head_next[m] + 5'(take[m]);
+      if (store_pop[m]) begin
+        head_row_q[m] <= run_row_q[m][store_head_q[m]];
+        head_next_q[m] <= run_from_q[m][store_head_q[m]];
+        head_last_q[m] <= run_last_q[m][store_head_q[m]];
+        head_final_q[m] <= run_final_q[m][store_head_q[m]];
+      end else if (head_load[m] && run_push[m]) begin
+        head_row_q[m] <= c_row_q[m];
+        head_next_q[m] <= run_from[m][4:0];
+        head_last_q[m] <= run_last[m];
+        head_final_q[m] <= c_final_q[m];
+      end else if (take[m] != 2'd0) begin
+        head_next_q[m] <= head_next[m] + 5'(take[m]);
       end
-      if (run_push[m]) begin
-        run_row_q[m][run_tail_q[m]] <= c_row_q[m];
-        run_next_q[m][run_tail_q[m]] <= run_from[m][4:0];
-        run_last_q[m][run_tail_q[m]] <= run_last[m];
-        run_final_q[m][run_tail_q[m]] <= c_final_q[m];
+      if (store_push[m]) begin
+        run_row_q[m][store_tail_q[m]] <= c_row_q[m];
+        run_from_q[m][store_tail_q[m]] <= run_from[m][4:0];
+        run_last_q[m][store_tail_q[m]] <= run_last[m];
+        run_final_q[m][store_tail_q[m]] <= c_final_q[m];
       end
     end
   end
@@ -763,7 +799,7 @@ module rtc_completion_tracker (
       assert ((release_wave & ~closed_q) == '0);
       for (int m = 0; m < 2; m++) begin
         assert (32'(queue_count_q[m]) + 32'(new0[m]) + 32'(new1[m]) - 32'(pop[m]) <= QUEUE_DEPTH);
-        assert (!(run_push[m] && run_count_q[m] == 3'(RUN_DEPTH) && !run_done[m]));
+        assert (!(run_push[m] && run_count_q[m] == RUN_COUNT_BITS'(RUN_DEPTH) && !run_done[m]));
       end
       assert ({1'b0, pending_drops_q} + {1'b0, drops_in} < (1 << PENDING_BITS));
     end
