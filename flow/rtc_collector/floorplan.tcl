@@ -1,0 +1,146 @@
+# rtc_collector macros and pins
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set centre [expr {($core_left + $core_right) / 2.0}]
+
+# Snap macro corners to the site in x and to the M4 track in y, so that the left-edge
+# pins of an upright or mirrored macro sit on M4 tracks.
+proc snap {value step {direction down}} {
+  set steps [expr {$value / $step}]
+  set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+  return [format %.3f [expr {$steps * $step}]]
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -orientation $orientation \
+    -location [list [snap $x 0.054] [snap $y 0.048]]
+}
+
+# Bank row along the north edge
+set bank_width 16.72
+set bank_height 84.0
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+set pair_pitch [expr {$pair_width + $pair_gap}]
+set row_bottom [snap [expr {$core_top - $bank_height}] 0.048]
+
+set banks [instances_of fakeram_256x128]
+if {[llength $banks] != 16} {
+  stop_flow "expected 16 fakeram_256x128 banks, found [llength $banks]"
+}
+
+# Place each pair with both pin edges facing its slice channel: the even bank is
+# mirrored (pins east), the odd bank upright (pins west).
+foreach inst $banks {
+  if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+    stop_flow "no bank index in [$inst getName]"
+  }
+  set pair [expr {$bank / 2}]
+  if {$pair < 4} {
+    set pair_left [expr {$centre - $centre_gap / 2.0 - (4 - $pair) * $pair_pitch + $pair_gap}]
+  } else {
+    set pair_left [expr {$centre + $centre_gap / 2.0 + ($pair - 4) * $pair_pitch}]
+  }
+  if {$bank % 2 == 0} {
+    place_at $inst $pair_left $row_bottom MY
+  } else {
+    place_at $inst [expr {$pair_left + $bank_width + $bank_channel}] $row_bottom R0
+  }
+}
+
+# Coalescer SRAMs stacked at the east end, pins toward the texture port
+set east_row_end [expr {$centre + $centre_gap / 2.0 + 4 * $pair_pitch - $pair_gap}]
+set coalescer_left [snap [expr {$east_row_end + $coalescer_gap}] 0.054 up]
+foreach inst [instances_of fakeram_256x64] {
+  if {![regexp {u_sram([01])} [$inst getName] -> index]} {
+    stop_flow "no coalescer SRAM index in [$inst getName]"
+  }
+  place_at $inst $coalescer_left [expr {$core_top - 42.0 * (1 + $index)}] MY
+}
+
+# Tracker register files on the south edge east of the centre, pins facing each other
+set regfile_width 8.36
+set regfile_bottom [snap $core_bottom 0.048 up]
+foreach inst [instances_of fakeregfile_128x64] {
+  if {![regexp {u_regfile([01])} [$inst getName] -> index]} {
+    stop_flow "no register file index in [$inst getName]"
+  }
+  if {$index == 0} {
+    place_at $inst [expr {$centre + $regfile_offset}] $regfile_bottom MY
+  } else {
+    place_at $inst [expr {$centre + $regfile_offset + $regfile_width + $regfile_channel}] $regfile_bottom R0
+  }
+}
+
+# Spread a port list evenly over one edge, on the tracks of the edge's pin layer
+proc place_edge_pins {ports edge from to} {
+  set names [lsort -dictionary [lmap port $ports {get_full_name $port}]]
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  lassign $::die_area die_left die_bottom die_right die_top
+  if {$edge in {north south}} {
+    set layer $::pin_layer_vertical
+    set size {0.024 0.192}
+  } else {
+    set layer $::pin_layer_horizontal
+    set size {0.192 0.024}
+  }
+  set step [expr {($to - $from) / $count}]
+  set index 0
+  foreach name $names {
+    set along [expr {0.012 + round(($from + ($index + 0.5) * $step - 0.012) / 0.048) * 0.048}]
+    switch $edge {
+      north {set location [list $along $die_top]}
+      south {set location [list $along $die_bottom]}
+      east {set location [list $die_right $along]}
+      west {set location [list $die_left $along]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary -placed_status
+    incr index
+  }
+  puts [format "pins: %d on the %s edge from %.1f to %.1f um" $count $edge $from $to]
+}
+
+lassign $die_area die_left die_bottom die_right die_top
+set third [expr {($die_right - $die_left) / 3.0}]
+set regfile_left [expr {$centre + $regfile_offset - $macro_halo}]
+set regfile_right [expr {$centre + $regfile_offset + 2 * $regfile_width + $regfile_channel + $macro_halo}]
+
+# Ingress ports in the central gap, where their input registers sit
+place_edge_pins [get_ports {ing0_* ing1_*}] north \
+  [expr {$centre - $centre_gap / 2.0 + $pin_margin}] [expr {$centre + $centre_gap / 2.0 - $pin_margin}]
+
+# Dispatch west of the register files, completions and tokens east of them
+place_edge_pins [get_ports disp_*] south [expr {$die_left + $third}] $regfile_left
+place_edge_pins [get_ports {cmpl_* sb_*}] south $regfile_right [expr {$die_left + 2 * $third}]
+
+# Texture port on the east edge
+place_edge_pins [get_ports tex_*] east [expr {$die_bottom + $pin_margin}] [expr {$die_top - $pin_margin}]
+
+# Register bus, clocks, resets and scan on the west edge
+place_edge_pins [get_ports {ahb_* core_clk fab_clk core_rst_n fab_rst_n scan_en test_mode scan_in* scan_out*}] west \
+  [expr {$die_bottom + $pin_margin}] [expr {$die_top - $pin_margin}]
+
+# Check that no port was left out
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    stop_flow "port [$bterm getName] has no place on the edge"
+  }
+}

@@ -1,0 +1,70 @@
+# rtc_collector flow settings
+
+set design rtc_collector
+set netlist_file $::env(NETLIST)
+set sdc_file $::env(SDC)
+
+# Libraries
+set site asap7sc7p5t
+set vt_default LVT
+set vt_repair SLVT
+set slvt_share_max 0.32
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *DFFASRHQN* SDFL* DFFHQN*}
+
+# Outline
+# The strip is sized for 48% starting utilization, (macro area + cell area) / core area,
+# at a width to height ratio near 4. Macros take 24,438 um2 and the scan netlist about
+# 21,000 um2 of cells and taps, so the core needs about 94,600 um2. The 2.16 um margin
+# is a whole number of rows and of M4 tracks.
+set die_area {0 0 620.0 158.0}
+set core_margin 2.16
+set utilization_target 0.48
+
+# Placement must land within 3 points of the target. Three points of this core are
+# about 2,800 um2, some 14% of the cell area, which covers the repair buffers added
+# at placement. A larger change means that the outline no longer fits the netlist
+# and must be derived again.
+set utilization_window {0.45 0.51}
+set aspect_window {3.6 4.4}
+
+# Macro row
+set bank_channel 20.0
+set centre_gap 40.0
+set pair_gap 8.64
+set coalescer_gap 2.16
+set regfile_offset 24.0
+set regfile_channel 10.8
+set macro_halo 2.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_margin 1.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach_max 30
+
+# Power grid
+set followpin_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.416 pitch 21.6 offset 4.0}
+set m8_strap {width 1.6 spacing 0.8 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 0.8 pitch 21.6 offset 4.0}
+set supply_layers {M8 M9}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set routing_adjustment 0.25
+
+# Scan
+set scan_fanout 32
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# Placement
+set place_density 0.55

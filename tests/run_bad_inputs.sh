@@ -1,0 +1,47 @@
+#!/bin/bash
+# Own checks on bad inputs, each of which must fail
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export DESIGN_CONFIG=flow/rtc_collector/setup.tcl DESIGN_DIR=flow/rtc_collector BUILD_DIR=build/rtc_collector
+export TMPDIR=/tmp
+build=build/bad_inputs
+mkdir -p "$build"
+failures=0
+
+# Expect a command to fail and print a given line
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  echo "bad input: $name"
+  if "$@" > "$build/$name.log" 2>&1; then
+    echo "  FAIL: the check passed on a bad input"
+    failures=$((failures + 1))
+  elif ! grep -q "$pattern" "$build/$name.log"; then
+    echo "  FAIL: the check failed without '$pattern' (see $build/$name.log)"
+    failures=$((failures + 1))
+  else
+    echo "  ok: failed with '$pattern'"
+  fi
+}
+
+# Check the SLVT share on a netlist with too many SLVT cells
+expect_failure vt_share "SLVT" python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v
+
+# Check the four-state reset check on RTL whose dispatch valid has lost its reset
+rm -rf "$build/rtl"
+cp -r rtl "$build/rtl"
+sed -i "s/      r6_valid <= 1'b0;/      r6_valid <= r6_valid;/" "$build/rtl/rtc_dispatch.sv"
+expect_failure xcheck "XCHECK FAIL" scripts/xcheck.sh "$build/rtl" "$build/xcheck"
+
+# Check the floorplan check on a database with one bank turned
+GOOD_ODB=build/rtc_collector/2_2_global.odb BAD_ODB=$build/rotated.odb \
+  openroad -no_splash -exit tests/cases/rotate_bank.tcl > "$build/rotate.log" 2>&1
+expect_failure check_floorplan "FAIL" env CHECK_ODB=$build/rotated.odb \
+  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+if [ "$failures" -ne 0 ]; then
+  echo "bad inputs: $failures checks did not fail"
+  exit 1
+fi
+echo "bad inputs: every check failed as it must"
