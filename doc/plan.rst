@@ -126,7 +126,9 @@ Bank slices and the read pipeline
 Each ``rtc_bank_slice`` takes a record from either write bus whose bank matches into a
 4-entry write queue (two pushes per cycle at most). R1 is the SRAM's address and control
 register. A read request always wins R1; otherwise the queue head is written, and the
-slice pulses ``pop``. The SRAM samples R1 at the next edge, and the read data are
+slice pulses ``pop``. The write data are driven straight from the popped entry, which
+cannot be loaded again before the SRAM has sampled it, because its credit returns only
+after the pop. The SRAM samples R1 at the next edge, and the read data are
 captured in R3 at the edge after. Each slice ANDs R3 with its valid bit and ORs it into
 the read chain of its slot and half of the row (``chain_in`` to ``chain_out``). An
 assertion in the slice checks that no read meets a row that is still in its write queue.
@@ -216,6 +218,13 @@ Sizes
      - 8
      - 128
      - 256
+
+The collector is built with ``N_BINS`` = 16. The first synthesis of the full RTL (Yosys,
+ASAP7 LVT at the SS corner) gave 150,336 cells at 16 bins, 156,164 at 24 and 161,019 at
+32, so 16 bins come nearest to the planned 50,000 cells. The count stays about three
+times the plan at every bin count, because the design holds about 30,000 flip-flops
+against the 17,000 estimated (the run record of the first synthesis gives the split). The
+rate does not depend on the bin count.
 
 At 24 bins, 16 rows of every bank stay unused. Taking R as the integer quotient keeps
 the rings of two bins apart: with a ring depth of 4096 / 24 (170 entries), bin 0's entry
