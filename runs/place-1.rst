@@ -61,7 +61,15 @@ Fixes for the next run
 - Repair with a flow SDC that leaves ``scan_en`` and ``test_mode`` free, so the scan enable
   gets a buffer tree and shift paths get repair.
 
-Not checked in this run: hold (no clock tree), routing, the congestion map of the global
-router (its report was not read before this record was written), and the netlist of the
+The global route that estimates congestion found overflow in its first pass and was still
+in its extra iterations (11 of 50, after 15 minutes) when this record was written::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  [INFO GRT-0102] Start extra iteration 11/50
+
+So the congestion map was not read, and whether a hot spot remains is open. The placer's
+own estimate (weighted congestion 1.21) points the same way.
+
+Not checked in this run: hold (no clock tree), routing, the congestion map, and the netlist of the
 tracker with its deepened run queues (commit ``830ffd6``), which adds about 1,000
 flip-flops.

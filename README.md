@@ -25,6 +25,7 @@ The design is **not signed off**. It has been taken through placement; clock tre
 | outline | about 4:1 | 620 x 158 um (3.92:1) | place-1 | set for the trial; fixed at RTL freeze |
 | placed setup slack (trial target) | no worse than -47 ps at SS | -271 ps | place-1 | missed, in `signoff/pending` |
 | SLVT share | at most 32% of cells | 1.1% | place-1 | met |
+| no global-route overflow hot spot | none | overflow in the first pass; map not read | place-1 | open, in `signoff/pending` |
 | core clock 1.06 GHz after routing, hold at FF | 0 ps slack | not run | | open |
 | static IR drop | at most 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
