@@ -61,4 +61,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 | `make model` | Murphi models of the completion protocol (outside CI, about 7 minutes) |
 | `make ci` | all of the above that CI runs |
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `make ci` in about 18 minutes on this machine at commit `0c24461`, with 4 flow threads while other runs shared the machine.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `make ci` in about 18 minutes on this machine at commit `0c24461`, with 4 flow threads while other runs shared the machine. That run stopped at the bad floorplan input, which could not turn a fixed macro; after the fix in the next commit the own checks and the four-state check passed in the same clone.
