@@ -44,3 +44,15 @@ routing. Area is the standard-cell area placed, macros aside.
      - 22,496
      - 1.1%
      - 48.8% at global placement
+   * - place-2
+     - working copy (reset copies, scan enable repair)
+     - placement (global, repair, legalized)
+     - -423.5
+     - -158.3
+     - not judged
+     - not read
+     - not judged
+     - 156,421
+     - not read
+     - 1.2%
+     - not read
