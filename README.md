@@ -39,7 +39,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_
 Open:
 
 - The cell count is about three times the planned 50,000 (see `runs/synthesis-bin-count.rst`).
-- Placed setup slack is -271 ps. The worst paths are the reset gating of the port valids and readies, carried across the die from the reset synchronizers, and the unbuffered `scan_en` net (see `runs/place-1.rst`).
+- Placed setup slack is -271 ps. The worst paths are the reset gating of the port valids and readies, carried across the die from the reset synchronizers, and the unbuffered `scan_en` net (see `runs/place-1.rst`). A second attempt (`runs/place-2.rst`) did not improve it: synthesis merged the local reset copies, and it read -423.5 ps.
 - Mutant survivors that still need a better test: the test-mode reset bypass in `rtc_reset_sync`, the write enable of coalescer SRAM 1 stuck at 1 (it only rewrites rows already read), two address-bit inversions in flop arrays of the wave builder and numbering, the reset of the bin-table valid bits, and one tie comparison of the oldest-bin tree.
 - The Murphi pipeline model still has the tracker's earlier five-entry run queue.
 - Clock tree, scan stitching, routing, GDS, hand-off views and the full `signoff` run.
