@@ -9,6 +9,10 @@ BUILD ?= build/$(DESIGN)
 NETLIST ?= build/$(DESIGN)/synth/$(DESIGN).v
 SDC ?= constraints/$(DESIGN).func.sdc
 THREADS ?= 8
+# Placement is pinned at 4 threads: it took as long at 8 (runs route-d and fp-1),
+# and a placement repeats exactly only at a fixed thread count. The clock tree,
+# routing and the ECO stage run at THREADS.
+PLACE_THREADS ?= 4
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
@@ -65,6 +69,9 @@ $(SDC):
 	@exit 1
 
 COMMON := $(FLOW_LIB)/common.tcl $(SETUP)
+
+PLACE_STAGES := $(addprefix $(BUILD)/,1_1_floorplan 1_floorplan 2_1_scan 2_2_global 2_3_stitch 2_place)
+$(PLACE_STAGES:%=%.sha) $(PLACE_STAGES:%=%.odb) $(BUILD)/2_place.def: override THREADS = $(PLACE_THREADS)
 
 $(BUILD)/1_1_floorplan.sha: $(NETLIST) $(SDC) $(COMMON) $(FLOW_LIB)/floorplan.tcl $(DESIGN_DIR)/floorplan.tcl FORCE
 	$(stamp)
