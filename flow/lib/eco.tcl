@@ -263,6 +263,44 @@ proc legalize_changes {} {
   }
 }
 
+# Remove buffers and inverters whose output net has no load left
+# A late group that was a leaf net's only loads leaves the leaf buffer driving nothing,
+# and the router then stops on its output pin (DRT-0222, in run eco-e).
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  set again 1
+  while {$again} {
+    set again 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [llength [$net getBTerms]]} {
+        continue
+      }
+      set drivers {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || [llength $drivers] != 1} {
+        continue
+      }
+      set inst [[lindex $drivers 0] getInst]
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set again 1
+    }
+  }
+  return $removed
+}
+
 # Return a field of a /proc file in GB
 proc memory_gb {path field} {
   set file [open $path]
@@ -316,6 +354,8 @@ for {set round 1} {1} {incr round} {
     set port_balance_timing {load_mode func}
     set port_balance_legalize legalize_changes
     balance_port_registers
+    set removed [remove_unloaded_buffers]
+    puts "eco port registers: buffers left without loads removed: [llength $removed] ([join $removed {, }])"
     report_port_skew "round $round, port registers balanced, changed nets estimated"
     progress "round $round: port registers balanced"
   }

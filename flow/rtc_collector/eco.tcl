@@ -50,11 +50,13 @@ set eco_access_retries 1
 
 # Port registers
 # Sign-off holds every register on a port path within 5% of the period of the mean arrival
-# of its clock, at every corner. The stage reports them after each extraction, and with
-# ECO_PORT_BALANCE=1 it balances them again before its repairs, on the extracted clock
-# wires, with the tree stage's procedure. In eco-d this took them from 89.4 to 49.2 ps of
-# the mean at SS (262 and 33 registers over the window) and from 64.8 to 28.2 ps at FF,
-# on the extracted wires with the new nets estimated. That run stopped before its route,
-# so the balance is not yet judged on a routed database and is off by default.
+# of its clock, at every corner. The stage reports them after each extraction and balances
+# them again before its repairs, on the extracted clock wires, with the tree stage's
+# procedure. In eco-d this took them from 89.4 to 49.2 ps of the mean at SS (262 and 33
+# registers over the window) and from 64.8 to 28.2 ps at FF, with the new nets estimated.
+# Those figures came after three rounds of moves; the stage now allows five. A leaf buffer whose
+# loads all move is removed (eco-e stopped on it in its route).
+# ECO_PORT_BALANCE=0 leaves the tree's balance as it is.
 set eco_port_window 47.15
-set eco_port_balance [expr {[info exists ::env(ECO_PORT_BALANCE)] ? $::env(ECO_PORT_BALANCE) : 0}]
+set port_register_passes 6
+set eco_port_balance [expr {[info exists ::env(ECO_PORT_BALANCE)] ? $::env(ECO_PORT_BALANCE) : 1}]
