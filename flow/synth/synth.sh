@@ -7,6 +7,11 @@ export N_BINS="${N_BINS:-16}"
 export SYNTH_DIR="${SYNTH_DIR:-build/rtc_collector/synth}"
 export LIB_DIR="${LIB_DIR:-$SYNTH_DIR/lib}"
 export TMPDIR="${TMPDIR:-/tmp}"
+
+# Keep Yosys on one thread. splitnets makes its nets in the order of their memory addresses,
+# and worker threads moved the heap from run to run, so the netlist changed between runs. A run
+# from another directory or environment lays out the heap differently and can still differ.
+export YOSYS_MAX_THREADS=1
 mkdir -p "$SYNTH_DIR"
 
 # Take the sources in the order of design.json unless RTL_FILES is given

@@ -27,9 +27,9 @@ foreach lib [concat $cell_libs $macro_libs] {
   read_liberty -lib $lib
 }
 
-# Read the RTL with its hierarchy
+# Read the RTL with its hierarchy, parsing on one thread for the same reason as in synth.sh
 puts "synth: reading [llength $::env(RTL_FILES)] files"
-read_slang --top $top --keep-hierarchy -G N_BINS=$n_bins --ignore-assertions -j 3 {*}$::env(RTL_FILES)
+read_slang --top $top --keep-hierarchy -G N_BINS=$n_bins --ignore-assertions -j 1 {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Count the reset copies and mark their flops. read_slang gives each instance a module of its
