@@ -166,7 +166,9 @@ on one address. Stage D then supplies the row.
 
 **Issue and ready.** The queue head is issued to stage A only while the run queue has room
 for every run in flight, that is while the run count plus the valid stages A, B and C is
-less than 32. ``cmpl_ready`` is a register. It is set for the next cycle when, for both
+less than 32. The tracker computes this test a cycle ahead from the next run count and the
+next stage valids and keeps it in a flip-flop, so the issue does not wait on the sum.
+``cmpl_ready`` is a register. It is set for the next cycle when, for both
 register files, the queue count, plus the new entries of the live check stage and of the
 input register, minus the entry issued at this edge, plus two for a beat at this edge when
 ready is high, plus two for a beat at the next edge, is at most six.

@@ -356,11 +356,11 @@ module rtc_completion_tracker (
   logic [5:0] drop_count [2];
 
   // Issue the head while the run queue has room for every run in flight
+  logic [1:0] run_room_q;
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      pop[m] = entry_valid_q[m][queue_head_q[m]]
-               && {1'b0, run_count_q[m]} + (RUN_COUNT_BITS + 1)'(a_valid_q[m]) + (RUN_COUNT_BITS + 1)'(b_valid_q[m])
-                  + (RUN_COUNT_BITS + 1)'(c_valid_q[m]) < (RUN_COUNT_BITS + 1)'(RUN_DEPTH);
+      pop[m] = entry_valid_q[m][queue_head_q[m]] && run_room_q[m];
     end
   end
 
@@ -615,6 +615,27 @@ module rtc_completion_tracker (
     end
   end
 
+  // Register the room test one cycle ahead, from the next run count and the next valids of
+  // stages A to C, so that the issue and the entry clock enables behind it start at a flop.
+  logic [RUN_COUNT_BITS-1:0] run_count_next [2];
+  logic [1:0] run_room_next;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      run_count_next[m] = run_count_q[m] + RUN_COUNT_BITS'(run_push[m]) - RUN_COUNT_BITS'(run_done[m]);
+      run_room_next[m] = {1'b0, run_count_next[m]} + (RUN_COUNT_BITS + 1)'(pop[m]) + (RUN_COUNT_BITS + 1)'(a_valid_q[m])
+                         + (RUN_COUNT_BITS + 1)'(b_valid_q[m]) < (RUN_COUNT_BITS + 1)'(RUN_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_room_q <= 2'b11;
+    end else begin
+      run_room_q <= run_room_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (store_pop[m]) begin
@@ -809,6 +830,16 @@ module rtc_completion_tracker (
   assign count_dropped = drops_out;
   assign idle = idle_q;
 
+  // Compare the room flop only after the first reset. Simulation starts every flop at zero,
+  // where the room test is true but the room flop, which resets to one, is still zero.
+  logic reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Check the protocol
   always @(posedge clk) begin
     if (!reset) begin
@@ -820,6 +851,9 @@ module rtc_completion_tracker (
       for (int m = 0; m < 2; m++) begin
         assert (32'(queue_count_q[m]) + 32'(new0[m]) + 32'(new1[m]) - 32'(pop[m]) <= QUEUE_DEPTH);
         assert (!(run_push[m] && run_count_q[m] == RUN_COUNT_BITS'(RUN_DEPTH) && !run_done[m]));
+        assert (!reset_seen_q || run_room_q[m] == ({1'b0, run_count_q[m]} + (RUN_COUNT_BITS + 1)'(a_valid_q[m])
+                                                   + (RUN_COUNT_BITS + 1)'(b_valid_q[m]) + (RUN_COUNT_BITS + 1)'(c_valid_q[m])
+                                                   < (RUN_COUNT_BITS + 1)'(RUN_DEPTH)));
       end
       assert ({1'b0, pending_drops_q} + {1'b0, drops_in} < (1 << PENDING_BITS));
     end
