@@ -199,6 +199,8 @@ module rtc_completion_tracker (
   logic [6:0] entry_row [2][QUEUE_DEPTH];
   logic [31:0] entry_mask [2][QUEUE_DEPTH];
   logic [2:0] queue_head_q [2];
+  // One-hot copy of the head, for the issue and the entry clock enables
+  logic [QUEUE_DEPTH-1:0] head_select_q [2];
   logic [2:0] queue_tail_q [2];
   logic [2:0] queue_count_q [2];
 
@@ -222,7 +224,7 @@ module rtc_completion_tracker (
       for (int k = 0; k < 2; k++) begin
         target_mask[m][k] = 32'd0;
         for (int e = 0; e < QUEUE_DEPTH; e++) begin
-          match[m][k][e] = entry_valid_q[m][e] && !(pop[m] && queue_head_q[m] == 3'(e)) && entry_row[m][e] == slot_row[k];
+          match[m][k][e] = entry_valid_q[m][e] && !(pop[m] && head_select_q[m][e]) && entry_row[m][e] == slot_row[k];
           if (match[m][k][e]) begin
             target_mask[m][k] = target_mask[m][k] | entry_mask[m][e];
           end
@@ -291,14 +293,16 @@ module rtc_completion_tracker (
       if (reset) begin
         entry_valid_q[m] <= '0;
         queue_head_q[m] <= 3'd0;
+        head_select_q[m] <= QUEUE_DEPTH'(1);
         queue_tail_q[m] <= 3'd0;
         queue_count_q[m] <= 3'd0;
       end else begin
         for (int e = 0; e < QUEUE_DEPTH; e++) begin
-          entry_valid_q[m][e] <= (entry_valid_q[m][e] && !(pop[m] && queue_head_q[m] == 3'(e))) || alloc0[m][e] || alloc1[m][e];
+          entry_valid_q[m][e] <= (entry_valid_q[m][e] && !(pop[m] && head_select_q[m][e])) || alloc0[m][e] || alloc1[m][e];
         end
         if (pop[m]) begin
           queue_head_q[m] <= next_entry(queue_head_q[m]);
+          head_select_q[m] <= {head_select_q[m][QUEUE_DEPTH-2:0], head_select_q[m][QUEUE_DEPTH-1]};
         end
         if (new1[m]) begin
           queue_tail_q[m] <= next_entry(tail1[m]);
@@ -356,11 +360,11 @@ module rtc_completion_tracker (
   logic [5:0] drop_count [2];
 
   // Issue the head while the run queue has room for every run in flight
-  logic [1:0] run_room_q;
+  logic [1:0] run_full_q;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      pop[m] = entry_valid_q[m][queue_head_q[m]] && run_room_q[m];
+      pop[m] = |(entry_valid_q[m] & head_select_q[m]) && !run_full_q[m];
     end
   end
 
@@ -615,8 +619,9 @@ module rtc_completion_tracker (
     end
   end
 
-  // Register the room test one cycle ahead, from the next run count and the next valids of
+  // Register the full test one cycle ahead, from the next run count and the next valids of
   // stages A to C, so that the issue and the entry clock enables behind it start at a flop.
+  // It resets to zero, the value that the test has with every count at zero.
   logic [RUN_COUNT_BITS-1:0] run_count_next [2];
   logic [1:0] run_room_next;
 
@@ -630,9 +635,9 @@ module rtc_completion_tracker (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_room_q <= 2'b11;
+      run_full_q <= 2'b00;
     end else begin
-      run_room_q <= run_room_next;
+      run_full_q <= ~run_room_next;
     end
   end
 
@@ -830,16 +835,6 @@ module rtc_completion_tracker (
   assign count_dropped = drops_out;
   assign idle = idle_q;
 
-  // Compare the room flop only after the first reset. Simulation starts every flop at zero,
-  // where the room test is true but the room flop, which resets to one, is still zero.
-  logic reset_seen_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      reset_seen_q <= 1'b1;
-    end
-  end
-
   // Check the protocol
   always @(posedge clk) begin
     if (!reset) begin
@@ -851,9 +846,10 @@ module rtc_completion_tracker (
       for (int m = 0; m < 2; m++) begin
         assert (32'(queue_count_q[m]) + 32'(new0[m]) + 32'(new1[m]) - 32'(pop[m]) <= QUEUE_DEPTH);
         assert (!(run_push[m] && run_count_q[m] == RUN_COUNT_BITS'(RUN_DEPTH) && !run_done[m]));
-        assert (!reset_seen_q || run_room_q[m] == ({1'b0, run_count_q[m]} + (RUN_COUNT_BITS + 1)'(a_valid_q[m])
-                                                   + (RUN_COUNT_BITS + 1)'(b_valid_q[m]) + (RUN_COUNT_BITS + 1)'(c_valid_q[m])
-                                                   < (RUN_COUNT_BITS + 1)'(RUN_DEPTH)));
+        assert (head_select_q[m] == QUEUE_DEPTH'(1) << queue_head_q[m] || (head_select_q[m] == '0 && queue_head_q[m] == '0));
+        assert (run_full_q[m] == !({1'b0, run_count_q[m]} + (RUN_COUNT_BITS + 1)'(a_valid_q[m])
+                                    + (RUN_COUNT_BITS + 1)'(b_valid_q[m]) + (RUN_COUNT_BITS + 1)'(c_valid_q[m])
+                                    < (RUN_COUNT_BITS + 1)'(RUN_DEPTH)));
       end
       assert ({1'b0, pending_drops_q} + {1'b0, drops_in} < (1 << PENDING_BITS));
     end
