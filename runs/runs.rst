@@ -537,3 +537,15 @@ placed, macros aside.
      -
      -
      -
+   * - tracker-1
+     - ``2815b9e`` (the tracker RTL of ``3a89b48``, synthesis script before ``9fe9650``), 4 threads, from an empty build
+     - placement and the clock tree
+     - -16.0 placed; -113.9 after the tree
+     - -0.1; -12.5
+     - +2.5 SS, -3.0 FF after the tree (estimates)
+     - not routed
+     - not routed
+     - 150,902 placed
+     - 48,422 placed
+     - 0.6% placed
+     - 49% placed
