@@ -549,3 +549,15 @@ placed, macros aside.
      - 48,422 placed
      - 0.6% placed
      - 49% placed
+   * - route-e
+     - ``2d867b6`` in fp-1's build (fp-1's placement, route-d's netlist), ``make route THREADS=8``
+     - tree, global and detailed route
+     - -152.2 after the tree; -85.2 after global route
+     - -4.3; -22.0
+     - -1.2 SS, -5.7 FF after global route
+     - 0
+     - 0 router markers
+     - 
+     - 50,322 after the tree
+     - 
+     - 51% after the tree

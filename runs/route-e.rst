@@ -1,0 +1,48 @@
+Run route-e and its ECO stage
+============================
+
+Run route-e routes fp-1's placement, which has the 0.96 um gap between the two coalescer
+SRAMs (``6736cfc``). It is ``make route THREADS=8`` in fp-1's build at ``2d867b6``, where
+placement is pinned at 4 threads, so the stamps of fp-1's stages still held and the run
+began at the clock tree. The netlist is route-d's (release 1.0's RTL and synthesis
+script). The ECO stage and the rest of ``make signoff`` then ran in the same build at
+``b3b991e``, which changes only the ECO scripts.
+
+Tree, global and detailed route
+-------------------------------
+
+::
+
+  insertion core_clk ss: min 468.8 ps, max 792.0 ps
+  insertion core_clk ff: min 314.2 ps, max 530.7 ps
+  hold buffers: 5647 inserted in functional mode
+  hold buffers: 1446 inserted in shift mode
+  timing after the setup recheck ss: setup -152.2 ps (tns -4302.5), hold 4.2 ps (tns 0.0)
+  timing after the setup recheck ff: setup -19.3 ps (tns -19.3), hold 6.3 ps (tns 0.0)
+  timing after global route ss: setup -85.2 ps (tns -22000.5), hold -1.2 ps (tns -1.2)
+  timing after global route ff: setup 33.4 ps (tns 0.0), hold -5.7 ps (tns -34.0)
+  global route overflow: 0
+  route markers: 0
+  unrouted nets: 0
+  detail_route: 3647.72 s, 26052424 kB peak
+
+The detailed route ended with no marker. Full-b, full-c and route-d each left one, the
+M4 spacing between the upper coalescer SRAM's lowest pin and the lower SRAM's
+obstruction, where the two macros abutted; with the gap it is gone. Stage times at
+8 threads: tree 1,800 s, shift 133 s, recheck 428 s, global route 4,618 s, detailed route
+3,648 s.
+
+Setup after the tree stage is worse than route-d's (-152.2 against -126.9 ps), on the
+same netlist. Its worst paths are a scan input into a far coalescer flip-flop through the
+chain's link buffers (``scan_in[7]`` to ``u_coalescer.g_skid[1].beat[35]``, a link that
+the restitch after the tree draws across the die) and the tracker's queue head into its
+entry clock-gate enables (-137.4 ps; route-d -90.9 ps). Global route's repair brought
+setup to -85.2 ps (route-d -95.3 ps).
+
+.. image:: route-e-congestion.png
+
+The congestion picture comes from a second global route of route-e's globally routed
+database (``scripts/congestion_map.tcl`` at 4 threads and ``scripts/congestion_png.py``,
+run by hand with the Makefile's arguments while the ECO stage ran): worst guide usage 1.74
+of the mean layer capacity, 13,859 gcells above it, in the same places as full-c's. The
+router's own count was no overflow on any layer.
