@@ -561,3 +561,15 @@ placed, macros aside.
      - 50,322 after the tree
      - 
      - 51% after the tree
+   * - head-1
+     - ``3a89b48``, ``make place check_floorplan`` from an empty build
+     - synthesis, placement and the floorplan check (23 of 23)
+     - -7.3
+     - -0.2
+     - not judged
+     - not routed
+     - not judged
+     - 154,310 synthesized, 150,901 placed
+     - 48,438
+     - 0.7%
+     - 49%

@@ -75,3 +75,20 @@ an input port into a clock-gate enable, which pays the gate's early clock as wel
 Port registers after the tree were 55.7 ps from the mean at SS (fp-1: 57.7 ps), over the
 47.15 ps window on estimates, and the hold repair needed 8,295 buffers. The run was not
 routed. Stage times at 4 threads: placement repair 1,471 s, tree 1,882 s, recheck 310 s.
+
+Placement at the head commit (run head-1)
+-----------------------------------------
+
+Run head-1 is ``make place check_floorplan`` from an empty ``build/`` in a checkout of
+``3a89b48``, with the tracker change and synthesis on one thread (``9fe9650``)::
+
+  standard cells     154310
+  without buffers    139954
+  timing: worst slack max -7.3, tns max -206.7
+  cells: 150901 placed, 0.7% SLVT
+  check_floorplan: 23 passed, 0 failed
+
+Placed setup at SS is -7.3 ps, within the trial target of -47 ps, on a second netlist of
+the same RTL (tracker-1's gave -16.0 ps). The worst path is again a tracker clock-gate
+enable, from ``checked_wave_q``, beside the bank 0 write valid into bank 1's entries. The
+run was not taken further; synthesis took 5 min 38 s, placement repair 1,469 s.

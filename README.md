@@ -27,7 +27,7 @@ Figures are from run full-c unless a row names another run.
 | crossings | every crossing listed and proved | 7 of 7 | met |
 | cell count | about 50,000 | 154,297 synthesized (140,006 without buffers), 150,975 placed | missed, in `signoff/pending` |
 | outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | met |
-| placed setup slack (trial target) | no worse than -47 ps at SS | -101.7 ps | missed, in `signoff/pending` |
+| placed setup slack (trial target) | no worse than -47 ps at SS | -7.3 ps in run head-1 at `3a89b48`, after the tracker's issue was moved to registers (full-c: -101.7 ps) | met at placement; no full run at that commit |
 | port registers after the tree | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database (244 of 784 over at SS) | missed on the final database |
 | clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | missed |
 | SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | missed, inputs covered by hold buffers |
@@ -52,7 +52,7 @@ Open, each in `signoff/pending` with its figure:
 - Hold after the ECO's route of the whole block (-22.4 ps at SS, -17.5 ps at FF): the repair met hold on estimates, and the new route moved wires that it never saw; a second ECO round was not run.
 - Port-register skew on the final database (99 ps at SS) and clock-pin slew at TT (157 ps at 98 pins); the SRAM clock lead at FF and the hold-buffer count.
 - 39 slew misses at SS on data pins.
-- The cell count, about three times the planned 50,000, and the placed trial target.
+- The cell count, about three times the planned 50,000.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
 
 ## Changes after release 1.0
