@@ -86,4 +86,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 | `make signoff` | everything to GDS and the views, the full `signoff` run, and the own checks on the final layout (`make final_checks`) |
 | `make ci` | all that CI runs |
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `make ci` in 25 minutes on this machine at commit `8947a73` (with the coalescer stack gap), with 8 flow threads while an ECO stage of 8 threads shared the machine, and passed (`ci: all checks passed`). The flow pins its thread count (8); a run at another count gives other results. In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `make ci` in 24 minutes (1,452 s) on this machine at commit `ed7b88c` (with the tracker change of `3a89b48`), while an ECO stage of 8 threads shared the machine, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors). The flow pins its thread counts: placement runs at 4 threads (`PLACE_THREADS`), the clock tree, routing and the ECO stage at 8 (`THREADS`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`). In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75.
