@@ -8,7 +8,10 @@ as the top-level testbench names them (``+test=NAME``). A second reading of the 
 added the cases S-1 to S-6, and the review of the registered core reset copies added R-1
 to R-7. The testbench runs named below were last run in full, and passed, in the sign-off
 run of full-c, release 1.0 (``bench`` 16 of 16 on the RTL; ``gatesim`` 24 of 24 on the
-synthesized and final netlists); the flow results name their own runs.
+synthesized and final netlists). After the tracker change of ``3a89b48`` the testbench
+passed again on the RTL (``bench`` 16 of 16, coverage and mutants, in ``make ci`` at
+``ed7b88c``); the gate-level runs were not repeated on its netlists. The flow results
+name their own runs.
 
 .. list-table::
    :header-rows: 1
