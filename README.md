@@ -8,7 +8,7 @@ The routed layout of run full-c (macros labelled, wiring drawn by its busiest la
 
 ## Release 1.0
 
-Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan and the ECO stage (below, "Changes after release 1.0"), and no full run has been made with them. The release note is `doc/release.rst`.
+Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis and the tracker RTL (below, "Changes after release 1.0"), and no full run has been made with all of them. The release note is `doc/release.rst`.
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
@@ -57,11 +57,13 @@ Open, each in `signoff/pending` with its figure:
 
 ## Changes after release 1.0
 
-Figures in this section come from runs route-d, eco-d, eco-e and fp-1 (`runs/route-d.rst`); the tables above stay those of full-c.
+The tables above stay those of full-c. Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`); no full `make signoff` has run at a commit after `3b2fe76`.
 
-- Floorplan (`6736cfc`): the two coalescer SRAMs stand 0.96 um apart. Abutted, the upper one's lowest pin lies 48 nm from the lower one's M4 obstruction, where full-b, full-c and route-d each left the router's one marker. The change was placed (fp-1, floorplan check 23 of 23) but not routed, so the routing item stays open.
-- ECO stage (`cf15ebc`): `ECO_PORT_BALANCE=1` balances the port registers again on the extracted clock wires before the repairs. On route-d's routed database the registers lay -63.8 to +89.4 ps from the mean at SS once extracted (29.0 ps at the tree on estimates), and the balance brought them to -32.2 / +49.2 ps on estimates for the new nets (33 of 787 registers over the 47.15 ps window at SS, from 262; at FF 64.8 to 28.2 ps); the run (eco-d) stopped before its route, and a second run with it (eco-e) stopped at the start of its detailed route on DRT-0222, a clock leaf buffer that its global route did not reach (most likely a leaf left without loads by the balance; not confirmed), so it is off by default. The same run tried a hold margin of 35 ps: 67,854 hold buffers, SS setup -178.2 ps and a legalization failure (DPL-0036), so the margin is 10 ps again.
-- Route-d rebuilt release 1.0's flow to the routed database: synthesis gave 153,997 cells where full-c gave 154,297 and full-b 153,952 from the same inputs at the same thread count, so synthesis does not repeat exactly on this machine (cause not traced), and placed setup was -94.5 ps (full-c -101.7 ps), with the tracker's clock-gate enables as the worst path (second in full-c). The same netlist placed at 4 threads with the coalescer gap (fp-1) gave -45.0 ps on the same tracker path: the placement of the tracker's queue logic moves this path by 50 ps, and the pinned flow (8 threads) has not met the trial target.
+- Floorplan (`6736cfc`): the two coalescer SRAMs stand 0.96 um apart. Abutted, the upper one's lowest pin lay 48 nm from the lower one's M4 obstruction, where full-b, full-c and route-d each left the router's one marker. Run route-e routed fp-1's placement with the gap and left no marker (`route markers: 0`).
+- Thread counts (`2d867b6`): placement is pinned at 4 threads, since it took as long at 8 (route-d) as at 4 (fp-1); the clock tree, routing and the ECO stage stay at 8.
+- ECO stage (`b3b991e`): the port registers are balanced again on the extracted clock wires before the repairs (five rounds of moves), and a clock buffer left without loads by the balance is removed. Eco-e's route had stopped on such a buffer (DRT-0222); a probe on route-d's database removed exactly that one. A hold margin of 35 ps was tried in eco-d (67,854 hold buffers, SS setup -178.2 ps, DPL-0036), so the margin stays 10 ps.
+- Synthesis (`9fe9650`) runs on one thread. Full-b, full-c and route-d gave 153,952, 154,297 and 153,997 cells from the same inputs: `splitnets` creates its nets in the order of their memory addresses, which the parser and worker threads changed from run to run. With one thread two runs in one checkout gave identical netlists, but a checkout at another path or environment can still give another netlist (154,127 against 154,247 cells in two folders).
+- Tracker (`f92f225`, `3a89b48`): the issue of a queue entry reads a registered room test (`run_full_q`) and a one-hot copy of the queue head, so the entry clock-gate enables no longer wait on the run-queue sum. Behaviour is unchanged, which two assertions check in every cycle of the testbench. Placed setup at SS went to -16.0 ps (tracker-1) and -7.3 ps (head-1, `make place` at `3a89b48`), from -45.0 ps (fp-1) and -94.5 ps (route-d). After the tree, the tracker's enables still miss by about 105 ps, now from the checked slots, behind scan links drawn across the die by the restitch and the texture port's `tex_ready` into the coalescer's clock-gate enables.
 
 ## Running
 
