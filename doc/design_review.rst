@@ -10,8 +10,9 @@ to R-7. The testbench runs named below were last run in full, and passed, in the
 run of full-c, release 1.0 (``bench`` 16 of 16 on the RTL; ``gatesim`` 24 of 24 on the
 synthesized and final netlists). After the tracker change of ``3a89b48`` the testbench
 passed again on the RTL (``bench`` 16 of 16, coverage and mutants, in ``make ci`` at
-``ed7b88c``); the gate-level runs were not repeated on its netlists. The flow results
-name their own runs.
+``ed7b88c``), and the gate-level runs passed on the synthesized and the placed netlists
+of run head-1 (``gatesim`` 24 of 24, ``-D stage=2_place``), not yet on a final netlist.
+The flow results name their own runs.
 
 .. list-table::
    :header-rows: 1

@@ -92,3 +92,7 @@ Placed setup at SS is -7.3 ps, within the trial target of -47 ps, on a second ne
 the same RTL (tracker-1's gave -16.0 ps). The worst path is again a tracker clock-gate
 enable, from ``checked_wave_q``, beside the bank 0 write valid into bank 1's entries. The
 run was not taken further; synthesis took 5 min 38 s, placement repair 1,469 s.
+
+The gate-level runs passed on head-1's synthesized and placed netlists (``signoff run
+--only lock,design,gatesim -D stage=2_place -j 4``: ``PASS gatesim 24 of 24 items
+passed, 680 s``).
