@@ -46,3 +46,35 @@ database (``scripts/congestion_map.tcl`` at 4 threads and ``scripts/congestion_p
 run by hand with the Makefile's arguments while the ECO stage ran): worst guide usage 1.74
 of the mean layer capacity, 13,859 gcells above it, in the same places as full-c's. The
 router's own count was no overflow on any layer.
+
+ECO stage (run eco-f)
+---------------------
+
+``make signoff THREADS=8`` in route-e's build at ``b3b991e`` began with the ECO stage, the
+stages before it being stamped with unchanged inputs. Its first extraction of the routed
+database, and the balance of the port registers on the extracted clock wires::
+
+  eco func ss: setup -92.8 ps (tns -29483.5), hold -42.4 ps (tns -2253.8)
+  eco func ff: setup 77.4 ps (tns 0.0), hold -25.9 ps (tns -657.0)
+  eco shift ss: setup 3720.0 ps (tns 0.0), hold -42.4 ps (tns -2271.4)
+  eco shift ff: setup 3833.6 ps (tns 0.0), hold -36.7 ps (tns -1648.2)
+  eco limits: 42 slew, 0 capacitance violations
+  eco port registers, round 1, extracted, core_clk ss: 789, farthest 84.8 ps from the mean, 186 over 47.15 ps
+  eco port registers, round 1, extracted, core_clk ff: 789, farthest 41.2 ps from the mean, 0 over 47.15 ps
+  port registers: pass 1, -84.8 to 59.0 ps from the mean at ss, 20 early and 29 late groups
+  port registers: pass 6, -28.9 to 31.0 ps from the mean at ss, 0 early and 3 late groups
+  port registers: 35 early groups delayed, 31 late groups moved to earlier taps
+  eco port registers: buffers left without loads removed: 10 (clkbuf_leaf_451_clock_trunk_4_regs, ...)
+  eco port registers, round 1, port registers balanced, changed nets estimated, core_clk ss: 789, farthest 31.0 ps from the mean, 0 over 47.15 ps
+  eco port registers, round 1, port registers balanced, changed nets estimated, core_clk ff: 789, farthest 29.5 ps from the mean, 0 over 47.15 ps
+  eco func ss: setup -110.7 ps (tns -7137.1), hold 10.1 ps (tns 0.0)
+  eco func ff: setup 8.9 ps (tns 0.0), hold 2.4 ps (tns 0.0)
+  eco limits: 29 slew, 0 capacitance violations
+  eco cells: 2906 added, 66 resized, 65 swapped to another Vt
+
+Routed and extracted, route-e starts from -92.8 ps of setup at SS (route-d -138.4 ps)
+and hold misses of -42.4 ps at SS and -25.9 ps at FF. The balance brought every port
+register within 31.0 ps of the mean at SS and 29.5 ps at FF on estimates for the changed
+nets, and ten buffers that it left without loads were removed (three clock leaves and
+seven balancing buffers of the tree stage), so the route no longer meets eco-e's DRT-0222.
+Setup on estimates went from -92.8 to -110.7 ps after the repairs.
