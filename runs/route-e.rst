@@ -78,3 +78,60 @@ register within 31.0 ps of the mean at SS and 29.5 ps at FF on estimates for the
 nets, and ten buffers that it left without loads were removed (three clock leaves and
 seven balancing buffers of the tree stage), so the route no longer meets eco-e's DRT-0222.
 Setup on estimates went from -92.8 to -110.7 ps after the repairs.
+
+The route of the whole block took 73 minutes at 8 threads (the stage's peak 34.2 GB) and
+left one marker, an M2 spacing at bank 7's SRAM, the place of full-b's second marker::
+
+  violation type: Metal Spacing
+        srcs: net:net5514 inst:g_bank\[7\].u_slice.u_sram.u_macro
+        bbox = (281.2190, 80.1000) - (281.2320, 80.1180) on Layer M2
+
+The stage's last extraction::
+
+  eco shift ss: setup 3720.2 ps (tns 0.0), hold -12.7 ps (tns -12.7)
+  eco shift ff: setup 3833.7 ps (tns 0.0), hold -21.9 ps (tns -660.6)
+  eco func ss: setup -124.7 ps (tns -49344.1), hold -12.7 ps (tns -12.7)
+  eco func ff: setup 81.4 ps (tns 0.0), hold -21.9 ps (tns -660.6)
+  eco limits: 106 slew, 0 capacitance violations
+  eco port registers, round 2, extracted, core_clk ss: 789, farthest 44.4 ps from the mean, 0 over 47.15 ps
+  eco port registers, round 2, extracted, core_clk ff: 789, farthest 30.6 ps from the mean, 0 over 47.15 ps
+  eco: 8062.58 s, 34183860 kB peak
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, extracted
+     - full-c, after its ECO
+     - route-e, routed
+     - eco-f, after the ECO
+   * - port registers from the mean, core clock, SS / FF
+     - 99.0 / 84.1 ps (244 over at SS)
+     - 84.8 / 41.2 ps (186 over at SS)
+     - 44.4 / 30.6 ps (none over)
+   * - setup, SS
+     - -89.8 ps
+     - -92.8 ps
+     - -124.7 ps
+   * - hold, SS / FF, worst mode
+     - -22.4 / -17.5 ps
+     - -42.4 / -36.7 ps
+     - -12.7 / -21.9 ps
+   * - slew misses, SS
+     - 41
+     - 42
+     - 106
+   * - router markers
+     - 1 (coalescer SRAM 1, M4)
+     - 0
+     - 1 (bank 7 SRAM, M2)
+
+The balance on the extracted clock held through the route of the whole block: every
+port register is within the 47.15 ps window at SS and FF, for the first time on a routed
+database. Setup is 32 ps worse than before the stage. The balance delayed 35 early groups
+and hung 31 late groups from earlier taps, which moves the launch and capture of the paths
+through those registers, and the setup repair on the routed database may only resize
+(``-skip_buffering``), so it took back 18 ps of what the balance cost on estimates and the
+new route lost the rest. Hold improved at SS and missed again by the amounts that the
+route of the whole block moves unrepaired nets, as in full-c. The slew misses grew from 42
+to 106; the repair after the balance met them on estimates (29 left) and the new route
+did not.
