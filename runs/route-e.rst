@@ -127,11 +127,11 @@ The stage's last extraction::
 
 The balance on the extracted clock held through the route of the whole block: every
 port register is within the 47.15 ps window at SS and FF, for the first time on a routed
-database. Setup is 32 ps worse than before the stage. The balance delayed 35 early groups
-and hung 31 late groups from earlier taps, which moves the launch and capture of the paths
-through those registers, and the setup repair on the routed database may only resize
-(``-skip_buffering``), so it took back 18 ps of what the balance cost on estimates and the
-new route lost the rest. Hold improved at SS and missed again by the amounts that the
+database. Setup is 32 ps worse than before the stage: -110.7 ps on estimates after the
+repairs and -124.7 ps once routed again. The balance delayed 35 early groups and hung 31
+late groups from earlier taps, which moves the launch and capture of every path through
+those registers, and the setup repair on a routed database only resizes
+(``-skip_buffering``). Which paths lost was not read from the stage's reports. Hold improved at SS and missed again by the amounts that the
 route of the whole block moves unrepaired nets, as in full-c. The slew misses grew from 42
 to 106; the repair after the balance met them on estimates (29 left) and the new route
 did not.
