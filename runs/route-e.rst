@@ -135,3 +135,25 @@ those registers, and the setup repair on a routed database only resizes
 route of the whole block moves unrepaired nets, as in full-c. The slew misses grew from 42
 to 106; the repair after the balance met them on estimates (29 left) and the new route
 did not.
+
+The worst setup path after the stage is a crossing from the fabric clock into the core
+clock, timed by its 943 ps ``set_max_delay`` (``eco_setup_ss.rpt``)::
+
+  Startpoint: u_ahb.wdata_held[17]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by fab_clk)
+  Endpoint: u_config.command_wdata[17]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by core_clk)
+  Path Group: path delay
+       1    0.9   12.2   28.0   90.0 ^ hold22911/Y (BUFx2_ASAP7_75t_L)
+       1    1.0   11.2   21.0  111.0 ^ hold16902/Y (BUFx2_ASAP7_75t_L)
+  ...
+                              -124.7   slack (VIOLATED)
+
+The path holds about fifty hold buffers of the global-route stage and of the ECO, and the
+worst eight setup paths are all such crossings. The functional constraints drop hold on
+the crossings, but the shift-mode constraints time both clocks together, with hold on
+every crossing, and the core clock arrives about 580 ps after the fabric clock at SS
+(insertion 469 to 792 ps against 123 to 157 ps), so the shift-mode hold repair most
+likely built these chains. Under shift the scan flip-flops capture SI, and the chains
+stay within one clock, so a crossing into a D pin needs no hold in that mode. This was
+read from the reports and not yet confirmed by a shift-mode report of the path; the
+constraint change it points at (no hold check from one clock to the other in shift mode,
+with its reason) changes every stage from the scan stitch on and was not run.
