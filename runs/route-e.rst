@@ -151,9 +151,18 @@ The path holds about fifty hold buffers of the global-route stage and of the ECO
 worst eight setup paths are all such crossings. The functional constraints drop hold on
 the crossings, but the shift-mode constraints time both clocks together, with hold on
 every crossing, and the core clock arrives about 580 ps after the fabric clock at SS
-(insertion 469 to 792 ps against 123 to 157 ps), so the shift-mode hold repair most
-likely built these chains. Under shift the scan flip-flops capture SI, and the chains
-stay within one clock, so a crossing into a D pin needs no hold in that mode. This was
-read from the reports and not yet confirmed by a shift-mode report of the path; the
-constraint change it points at (no hold check from one clock to the other in shift mode,
-with its reason) changes every stage from the scan stitch on and was not run.
+(insertion 469 to 792 ps against 123 to 157 ps), so the shift-mode hold repair built
+these chains. A check of the path in shift mode at SS on the final database (OpenROAD,
+the views' libraries and SPEF, the shift SDC, ``report_checks -path_delay min -through
+hold16902/Y``) shows it as a hold check of the core clock::
+
+  Startpoint: u_ahb.wdata_held[17]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by fab_clk)
+  Endpoint: u_config.command_wdata[17]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by core_clk)
+    95.0   95.0   clock network delay (propagated)
+   739.2  739.2   clock network delay (propagated)
+          256.1   slack (MET)
+
+Under shift the scan flip-flops capture SI, and the chains stay within one clock, so a
+crossing into a D pin needs no hold in that mode. The constraint change that this points
+at (no hold check from one clock to the other in shift mode, with that reason) changes
+every stage from the scan stitch on and was not run.
