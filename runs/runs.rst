@@ -573,3 +573,15 @@ placed, macros aside.
      - 48,438
      - 0.7%
      - 49%
+   * - head-1 (tree, global route)
+     - ``3a89b48``, ``make build/rtc_collector/4_groute.odb THREADS=8`` on head-1's placement
+     - tree and global route
+     - -155.0 after the tree; -147.1 after global route
+     - -4.3; -21.8
+     - -5.8 SS, -14.4 FF after global route
+     - 0
+     - not routed
+     -
+     -
+     -
+     -

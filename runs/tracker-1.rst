@@ -96,3 +96,24 @@ run was not taken further; synthesis took 5 min 38 s, placement repair 1,469 s.
 The gate-level runs passed on head-1's synthesized and placed netlists (``signoff run
 --only lock,design,gatesim -D stage=2_place -j 4``: ``PASS gatesim 24 of 24 items
 passed, 680 s``).
+
+Head-1 was then taken through the tree and global route at 8 threads
+(``make build/rtc_collector/4_groute.odb THREADS=8``, tree 1,336 s, global route
+3,886 s)::
+
+  timing after the setup recheck ss: setup -155.0 ps (tns -4270.0), hold 3.7 ps (tns 0.0)
+  timing after global route repair ss: setup -147.1 ps (tns -21814.3), hold -5.8 ps (tns -14.4)
+  timing after global route repair ff: setup -60.7 ps (tns -60.7), hold -14.4 ps (tns -336.0)
+  global route overflow: 0
+
+After the tree the worst tracker enable was -99.2 ps (from ``head_select_q``); after
+global route no tracker enable is among the failing paths that the reports list. The
+worst paths there are a scan link into a port (``u_tracker.run_final_q[1][17]`` to
+``scan_out[8]``, -147.1 ps at SS and the only miss at FF, -60.7 ps) and ``tex_ready``
+into the coalescer's clock-gate enables (-124.6 ps), then the ingress input registers
+into the numbering unit (-96.8 ps). The scan links run across the die because the
+restitch after the tree cuts one walk of the clock tree into chains, so a chain can start
+and end far from its ports; the functional constraints time ``scan_in`` and ``scan_out``
+with 400 and 470 ps outside the block. Route-e, on the older netlist and placement,
+reached -85.2 ps at the same point, led by other paths, so the gain of the tracker change
+after global route is not shown by these two runs. Head-1 was not routed.
