@@ -166,3 +166,9 @@ Under shift the scan flip-flops capture SI, and the chains stay within one clock
 crossing into a D pin needs no hold in that mode. The constraint change that this points
 at (no hold check from one clock to the other in shift mode, with that reason) changes
 every stage from the scan stitch on and was not run.
+
+.. image:: eco-f-routed.png
+
+The routed picture of eco-f's final database (``scripts/layout_png.py`` in route mode on
+``final.def``, run by hand while the sign-off run ran): the wiring by its busiest layer,
+the clock tree in magenta, macros outlined and labelled.
