@@ -172,3 +172,34 @@ every stage from the scan stitch on and was not run.
 The routed picture of eco-f's final database (``scripts/layout_png.py`` in route mode on
 ``final.def``, run by hand while the sign-off run ran): the wiring by its busiest layer,
 the clock tree in magenta, macros outlined and labelled.
+
+Sign-off of eco-f
+-----------------
+
+``make signoff THREADS=8`` in route-e's build at ``b3b991e`` (sign-off run
+``signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full``, 83 minutes)::
+
+  SIGNOFF FAIL rtc_collector (not signed off): 24 passed; failed: record; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+  OPEN  routing      5 of 6 items passed
+          fail rules/Metal_Spacing/M2: 1 ... inst:g_bank[7].u_slice.u_sram.u_macro and net5514 at 281.226 80.109 um
+  OPEN  slack        28 of 36 items passed
+          fail setup/func/SS: -0.12469 ns, u_ahb.wdata_held[17]$_DFFE_PP_/QN to u_config.command_wdata[17]$_DFFE_PP_/D; 1390 of 64779 endpoints miss
+          fail output_setup/func/SS: -0.037326 ns, u_coalescer.g_write[1].g_entry[2].entry[27]$_DFF_P_/QN to scan_out[5]; 3 of 486 endpoints miss
+          fail hold/func/SS: -0.012713 ns, u_ingress0.input_data[90]$_DFF_P_/QN to u_ingress0.stage1_data[90]$_DFF_P_/D; 1 of 64776 endpoints miss
+          fail hold/func/TT: -0.016265 ns; 8 endpoints
+          fail hold/func/FF: -0.021942 ns; 175 endpoints (shift mode: the same)
+  OPEN  clocks       14 of 16 items passed
+          fail slew/func/TT: 140.47 ps (at most 60), g_bank[8].u_slice.g_entry[1].data[60]$_DFF_P_/CLK; 138 of 31166 pins over
+  OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 96 pins over; worst _147248_/A 0.4415 ns (at most 0.32)
+  FAIL  record       24 of 26 items passed
+          fail setup_slack_ns: -0.12469, recorded as -0.089778 (within 0.0189)
+          fail wire_length_um: 1.6303e+06, recorded as 1.5959e+06 (within 3.19e+04)
+  PASS  drc, lvs 7 of 7, ir 2 of 2, power 4 of 4, gatesim 24 of 24, rtl 7 of 7, equiv 6 of 6, crossings 7 of 7, mutants, coverage, bench 16 of 16
+
+Against full-c, the port-register skew passes at every corner for the first time on a
+routed database, and hold misses at SS fell from 84 endpoints to one. Setup, slew and
+clock slew are worse, and the router's one marker moved from the coalescer SRAMs to
+bank 7's. The record check compares the run's figures with those that full-c wrote to
+``runs/signoff.csv`` (release 1.0); eco-f's setup slack and wire length differ from them,
+and the file was left as full-c's.
