@@ -585,3 +585,15 @@ placed, macros aside.
      -
      -
      -
+   * - eco-f
+     - ``b3b991e`` in route-e's build, ``make signoff THREADS=8`` from the ECO stage on
+     - ECO stage (port balance on the extracted clock, repairs, the whole block routed again), finish, GDS, views, full ``signoff`` run
+     - -92.8 routed; -124.7 final (SS, extracted)
+     - -29.5; -49.3
+     - -12.7 SS, -16.3 TT, -21.9 FF final, both modes
+     - 0
+     - 1 router marker (M2 at bank 7's SRAM); DRC and LVS clean
+     - 2,906 added by the ECO
+     -
+     -
+     -

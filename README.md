@@ -61,7 +61,7 @@ The tables above stay those of full-c. Figures in this section name their runs (
 
 - Floorplan (`6736cfc`): the two coalescer SRAMs stand 0.96 um apart. Abutted, the upper one's lowest pin lay 48 nm from the lower one's M4 obstruction, where full-b, full-c and route-d each left the router's one marker. Run route-e routed fp-1's placement with the gap and left no marker (`route markers: 0`). Its ECO stage (eco-f), which routes the whole block again, left one M2 marker at bank 7's SRAM, where full-b had one.
 - Thread counts (`2d867b6`): placement is pinned at 4 threads, since it took as long at 8 (route-d) as at 4 (fp-1); the clock tree, routing and the ECO stage stay at 8.
-- ECO stage (`b3b991e`): the port registers are balanced again on the extracted clock wires before the repairs (five rounds of moves), and a clock buffer left without loads by the balance is removed. Eco-e's route had stopped on such a buffer (DRT-0222); a probe on route-d's database removed exactly that one. On route-e's database (run eco-f) the port registers were 84.8 ps from the mean at SS once extracted (186 of 789 over the 47.15 ps window); after the balance and the route of the whole block they were within 44.4 ps at SS and 30.6 ps at FF, none over, for the first time on a routed database. Setup went from -92.8 to -124.7 ps at SS, hold to -12.7 ps at SS and -21.9 ps at FF, and slew misses from 42 to 106. The worst setup paths are fabric-to-core crossings that the shift-mode hold repair filled with about fifty buffers each, because the shift constraints time the two clocks together, with hold on the crossings, and the core clock arrives about 640 ps after the fabric clock; the fix (no hold check between the clocks in shift mode, where the scan flip-flops capture SI and no chain crosses) was not run. A hold margin of 35 ps was tried in eco-d (67,854 hold buffers, SS setup -178.2 ps, DPL-0036), so the margin stays 10 ps.
+- ECO stage (`b3b991e`): the port registers are balanced again on the extracted clock wires before the repairs (five rounds of moves), and a clock buffer left without loads by the balance is removed. Eco-e's route had stopped on such a buffer (DRT-0222); a probe on route-d's database removed exactly that one. On route-e's database (run eco-f) the port registers were 84.8 ps from the mean at SS once extracted (186 of 789 over the 47.15 ps window); after the balance and the route of the whole block they were within 44.4 ps at SS and 30.6 ps at FF, none over, for the first time on a routed database. Setup went from -92.8 to -124.7 ps at SS, hold to -12.7 ps at SS and -21.9 ps at FF, and slew misses from 42 to 106. The worst setup paths are fabric-to-core crossings that the shift-mode hold repair filled with about fifty buffers each, because the shift constraints time the two clocks together, with hold on the crossings, and the core clock arrives about 640 ps after the fabric clock; the fix (no hold check between the clocks in shift mode, where the scan flip-flops capture SI and no chain crosses) was not run. The sign-off run of eco-f (`make signoff THREADS=8` in route-e's build at `b3b991e`) ended `SIGNOFF FAIL rtc_collector (not signed off): 24 passed; failed: record; open: routing, slack, clocks, electrical`: port skew passed at every corner, hold missed at 1, 8 and 175 endpoints at SS, TT and FF (full-c: 84, 18 and 257), setup -124.7 ps, clock slew 140.5 ps at TT, 96 slew misses at SS, and one M2 marker at bank 7's SRAM; `record` failed because its setup slack and wire length differ from full-c's recorded figures (`runs/route-e.rst`). A hold margin of 35 ps was tried in eco-d (67,854 hold buffers, SS setup -178.2 ps, DPL-0036), so the margin stays 10 ps.
 - Synthesis (`9fe9650`) runs on one thread. Full-b, full-c and route-d gave 153,952, 154,297 and 153,997 cells from the same inputs: `splitnets` creates its nets in the order of their memory addresses, which the parser and worker threads changed from run to run. With one thread two runs in one checkout gave identical netlists, but a checkout at another path or environment can still give another netlist (154,127 against 154,247 cells in two folders).
 - Tracker (`f92f225`, `3a89b48`): the issue of a queue entry reads a registered room test (`run_full_q`) and a one-hot copy of the queue head, so the entry clock-gate enables no longer wait on the run-queue sum. Behaviour is unchanged, which two assertions check in every cycle of the testbench. Placed setup at SS went to -16.0 ps (tracker-1) and -7.3 ps (head-1, `make place` at `3a89b48`), from -45.0 ps (fp-1) and -94.5 ps (route-d). After the tree the tracker's enables still missed by about 100 ps (tracker-1, head-1); after global route (head-1, -147.1 ps at SS) none is among the misses, which are led by scan links that the restitch draws across the die to the scan ports and by the texture port's `tex_ready` into the coalescer's clock-gate enables. Head-1 was not routed.
 
