@@ -50,7 +50,7 @@ Open, each in `signoff/pending` with its figure:
 
 - Setup at SS (-89.8 ps): the ingress port register's fanout, which the resizer buffers as a chain (a rebuffer of that net took its path from -101.7 to +45.9 ps at placement in a probe), and the tracker's clock-gate enables through 30 levels of logic (`runs/full-c.rst`).
 - Hold after the ECO's route of the whole block (-22.4 ps at SS, -17.5 ps at FF): the repair met hold on estimates, and the new route moved wires that it never saw; a second ECO round was not run.
-- Port-register skew on the final database (99 ps at SS) and clock-pin slew at TT (157 ps at 98 pins); the SRAM clock lead at FF and the hold-buffer count.
+- Port-register skew on full-c's final database (99 ps at SS; met at every corner in eco-f, after release 1.0) and clock-pin slew at TT (157 ps at 98 pins; eco-f 140.5 ps at 138); the SRAM clock lead at FF and the hold-buffer count.
 - 39 slew misses at SS on data pins.
 - The cell count, about three times the planned 50,000.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
