@@ -203,3 +203,10 @@ clock slew are worse, and the router's one marker moved from the coalescer SRAMs
 bank 7's. The record check compares the run's figures with those that full-c wrote to
 ``runs/signoff.csv`` (release 1.0); eco-f's setup slack and wire length differ from them,
 and the file was left as full-c's.
+
+Own checks (``make final_checks``, in the same invocation): SLVT 3.25% of 167,806 cells,
+``check_abstract`` PASS, ``check_floorplan`` 22 of 22 and ``check_chains`` 24 of 24 on
+the final database (utilization 51.2% of the core, reported only), scan shift through all
+16 chains PASS, four-state check PASS. ``make signoff`` ended with exit status 1 from the
+sign-off command's verdict, 4 h 17 min after it began at the ECO stage (peak 34.2 GB in
+the ECO stage).
