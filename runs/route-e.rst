@@ -204,7 +204,7 @@ bank 7's. The record check compares the run's figures with those that full-c wro
 ``runs/signoff.csv`` (release 1.0); eco-f's setup slack and wire length differ from them,
 and the file was left as full-c's.
 
-Own checks (``make final_checks``, in the same invocation): SLVT 3.25% of 167,806 cells,
+Own checks (``make final_checks``, in the same invocation): SLVT 2.65% of 173,015 cells (limit 32%),
 ``check_abstract`` PASS, ``check_floorplan`` 22 of 22 and ``check_chains`` 24 of 24 on
 the final database (utilization 51.2% of the core, reported only), scan shift through all
 16 chains PASS, four-state check PASS. ``make signoff`` ended with exit status 1 from the

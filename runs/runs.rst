@@ -593,7 +593,7 @@ placed, macros aside.
      - -12.7 SS, -16.3 TT, -21.9 FF final, both modes
      - 0
      - 1 router marker (M2 at bank 7's SRAM); DRC and LVS clean
-     - 2,906 added by the ECO
+     - 173,015 final (2,906 added by the ECO)
      -
-     -
-     -
+     - 2.65% final
+     - 51% final
