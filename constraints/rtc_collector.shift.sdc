@@ -1,7 +1,8 @@
 # rtc_collector scan shift mode
 
 # Clocks. The tester drives both pins with one timing, so the two clocks are timed together in this
-# mode and the functional crossings need no exception. The resets are tester inputs, timed like the others.
+# mode; the functional crossings keep only their bound (see Crossings below). The resets are tester
+# inputs, timed like the others.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -50,3 +51,15 @@ set_input_delay {*}$core_outside -max 3000 $core_in
 set_input_delay {*}$core_outside -min 0 $core_in
 set_output_delay {*}$core_outside -max 3000 $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
+
+# Crossings. Under shift every scan flip-flop loads SI, and no chain passes from one clock to
+# the other (the chain check holds each chain to one clock), so a path from one clock into a
+# D pin of the other carries nothing that the shift observes. The library's D-pin hold arc
+# has an entry with no condition on SE, so the case analysis on SE leaves those checks in,
+# and with the core tree about 580 ps later than the fabric tree at SS their hold repair
+# filled the fabric-to-core crossings with delay that the functional bound then misses.
+# The crossings keep the functional mode's bound and drop the hold check, as there.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
