@@ -597,3 +597,15 @@ placed, macros aside.
      -
      - 2.65% final
      - 51% final
+   * - shift-1
+     - ``cc36cad``, ``make groute THREADS=8`` in a copy of head-1's build
+     - shift-mode hold repair, setup recheck, global route (stopped during its repair)
+     - -155.0 after the tree; -155.0 after global route, before its repair
+     - -4.2 after the tree
+     - +8.9 SS before the shift-mode repair (head-1 -553.1); 105 shift-mode hold buffers (head-1 1,486)
+     - not judged
+     - not routed
+     -
+     -
+     -
+     -
