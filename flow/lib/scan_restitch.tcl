@@ -437,39 +437,76 @@ puts "scan_restitch: chains as stitched"
 set old_chains [walk_chains]
 chain_summary $old_chains
 
-# Order each domain by walking its tree from the first scan_in port, and cut it into
-# chains whose lengths differ by at most one
+# Order each domain by walking its tree from the first scan_in port. Each chain starts and
+# ends on the free flip-flops nearest its own ports, and the rest of the tree order is cut
+# into chain middles whose lengths differ by at most one.
 set new_chains {}
 set index 0
 dict for {domain count} $scan_chain_counts {
   set tree_order {}
   lassign [[$scan_block findBTerm scan_in\[$index\]] getFirstPinLocation] status path_x path_y
   walk_tree [[$scan_block findBTerm $domain] getNet]
-  set total [llength $tree_order]
-  if {$total < 4 * $count} {
-    stop_flow "$domain clocks only $total flip-flops, too few for $count chains"
+  if {[llength $tree_order] < 4 * $count} {
+    stop_flow "$domain clocks only [llength $tree_order] flip-flops, too few for $count chains"
   }
+
+  # Pick chain ends nearest the ports
+  set candidates {}
+  foreach inst $tree_order {
+    if {$inst ni $paired} {
+      lappend candidates $inst {*}[$inst getLocation]
+    }
+  }
+  set chain_ends {}
+  set taken {}
+  set distances {scan_in {} scan_out {}}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set ends {}
+    foreach side {scan_in scan_out} {
+      lassign [[$scan_block findBTerm $side\[[expr {$index + $chain}]\]] getFirstPinLocation] status x y
+      set best ""
+      set best_distance Inf
+      foreach {inst flop_x flop_y} $candidates {
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best_distance && ![dict exists $taken $inst]} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        stop_flow "no free $domain flip-flop left to end chain [expr {$index + $chain}]"
+      }
+      dict set taken $best 1
+      lappend ends $best
+      dict lappend distances $side [ord::dbu_to_microns $best_distance]
+    }
+    lappend chain_ends $ends
+  }
+  set summary {}
+  dict for {side list} $distances {
+    lappend summary [format "%s largest %.1f um, mean %.1f um" $side [tcl::mathfunc::max {*}$list] \
+      [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]]
+  }
+  puts "scan_restitch: $domain: chain ends from their ports: [join $summary {; }]"
+
+  # Cut the rest in tree order
+  set tree_order [lmap inst $tree_order {expr {[dict exists $taken $inst] ? [continue] : $inst}}]
+  set total [llength $tree_order]
   set first 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set last [expr {$first + $total / $count + ($chain < $total % $count) - 1}]
 
-    # Keep synchronizer first stages off both chain ends, by moving the flip-flop after a
-    # pair in front of it at the start and the one before a pair behind it at the end
-    if {[dict exists $second_stages [lindex $tree_order $first]]} {
-      set other [lindex $tree_order [expr {$first + 2}]]
-      if {$other in $paired} {
-        stop_flow "chain $index starts with two synchronizer pairs"
-      }
-      set tree_order [lreplace $tree_order $first [expr {$first + 2}] $other {*}[lrange $tree_order $first [expr {$first + 1}]]]
-    }
+    # Keep a synchronizer pair from being split by the cut, by moving the flip-flop before
+    # the pair behind it
     if {[dict exists $second_stages [lindex $tree_order $last]]} {
       set other [lindex $tree_order [expr {$last - 1}]]
       if {$other in $paired} {
-        stop_flow "chain $index ends with two synchronizer pairs"
+        stop_flow "chain $index ends its middle with two synchronizer pairs"
       }
       set tree_order [lreplace $tree_order [expr {$last - 1}] [expr {$last + 1}] {*}[lrange $tree_order $last [expr {$last + 1}]] $other]
     }
-    lappend new_chains [list $domain [lrange $tree_order $first $last]]
+    lassign [lindex $chain_ends $chain] start end
+    lappend new_chains [list $domain [list $start {*}[lrange $tree_order $first $last] $end]]
     set first [expr {$last + 1}]
     incr index
   }
