@@ -609,3 +609,27 @@ placed, macros aside.
      -
      -
      -
+   * - sel-1
+     - ``d4af580``, ``make groute THREADS=4`` from an empty build, stopped in the tree stage
+     - synthesis and placement
+     - +1.0
+     - 0
+     - not judged
+     - not routed
+     - not judged
+     - 157,294 synthesized, 154,061 placed
+     - 48,549
+     - 0.8%
+     - 49%
+   * - chainend-1
+     - ``2271b66``, ``make cts THREADS=4`` in a copy of head-1's build
+     - tree, shift-mode hold repair, setup recheck
+     - -58.8 after the tree's hold repair (head-1 -185.2)
+     - -1.6
+     - +8.9 SS; 95 shift-mode hold buffers
+     - not routed
+     - not judged
+     -
+     -
+     -
+     -
