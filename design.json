@@ -4,6 +4,7 @@
     "rtl/rtc_sync.sv",
     "rtl/rtc_reset_sync.sv",
     "rtl/rtc_reset_copy.sv",
+    "rtl/rtc_select_copy.sv",
     "rtl/rtc_clock_gate.sv",
     "rtl/rtc_sram_256x128.sv",
     "rtl/rtc_sram_256x64.sv",

@@ -7,11 +7,11 @@ module rtc_bank_slice #(
   input          reset,
   input          scan_en,
   input          wr0_valid,
-  input  [3:0]   wr0_bank,
+  input  [3:0]   wr0_hit,
   input  [7:0]   wr0_row,
   input  [127:0] wr0_data,
   input          wr1_valid,
-  input  [3:0]   wr1_bank,
+  input          wr1_hit,
   input  [7:0]   wr1_row,
   input  [127:0] wr1_data,
   output         pop,
@@ -36,9 +36,24 @@ module rtc_bank_slice #(
   logic take1;
   logic [1:0] tail1;
 
-  assign take0 = wr0_valid && (wr0_bank == BANK_ID);
-  assign take1 = wr1_valid && (wr1_bank == BANK_ID);
+  assign take0 = wr0_valid && wr0_hit[0];
+  assign take1 = wr1_valid && wr1_hit;
   assign tail1 = queue_tail + 2'(take0);
+
+  // Keep a one-hot copy of the queue tail for the entry data selects
+  logic [3:0] tail_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_select <= 4'b0001;
+    end else begin
+      case (2'(take0) + 2'(take1))
+        2'd1: tail_select <= {tail_select[2:0], tail_select[3]};
+        2'd2: tail_select <= {tail_select[1:0], tail_select[3:2]};
+        default: tail_select <= tail_select;
+      endcase
+    end
+  end
 
   // Select R1 operation
   logic read_hit;
@@ -67,7 +82,7 @@ module rtc_bank_slice #(
     logic [7:0] row;
     logic [127:0] data;
 
-    assign load0 = take0 && (queue_tail == 2'(i));
+    assign load0 = take0 && tail_select[i];
     assign load1 = take1 && (tail1 == 2'(i));
 
     rtc_clock_gate u_gate (
@@ -77,9 +92,20 @@ module rtc_bank_slice #(
       .gclk    (entry_clk)
     );
 
+    // Select port 0 by quarters, each from its own copy of the bank hit. The hit alone stands
+    // in for take0 here because an entry loads only in a cycle that issued, when the hit is exact.
+    logic [3:0] select0;
+
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      assign select0[q] = wr0_hit[q] && tail_select[i];
+
+      always_ff @(posedge entry_clk) begin
+        data[32 * q +: 32] <= select0[q] ? wr0_data[32 * q +: 32] : wr1_data[32 * q +: 32];
+      end
+    end
+
     always_ff @(posedge entry_clk) begin
-      row <= load0 ? wr0_row : wr1_row;
-      data <= load0 ? wr0_data : wr1_data;
+      row <= select0[0] ? wr0_row : wr1_row;
     end
 
     assign entry_row[i] = row;
@@ -89,7 +115,7 @@ module rtc_bank_slice #(
   // Address register R1
   logic r1_ce;
   logic r1_we;
-  logic [1:0] r1_entry;
+  logic [3:0][3:0] r1_select;
   logic [7:0] r1_addr;
   logic [127:0] r1_wdata;
 
@@ -105,12 +131,27 @@ module rtc_bank_slice #(
 
   always_ff @(posedge clk) begin
     r1_addr <= read_hit ? rd_row : entry_row[queue_head];
-    r1_entry <= queue_head;
+  end
+
+  // Register the popped entry as one-hot copies, one for each quarter of the write data
+  for (genvar q = 0; q < 4; q++) begin : g_pop_quarter
+    for (genvar i = 0; i < 4; i++) begin : g_pop_entry
+      rtc_select_copy u_select (
+        .clk (clk),
+        .d   (queue_head == 2'(i)),
+        .q   (r1_select[q][i])
+      );
+    end
   end
 
   // Drive the write data straight from the popped entry. The entry cannot be loaded
   // again before the SRAM samples it, because its credit returns only after the pop.
-  assign r1_wdata = entry_data[r1_entry];
+  for (genvar q = 0; q < 4; q++) begin : g_pop_data
+    assign r1_wdata[32 * q +: 32] = entry_data[0][32 * q +: 32] & {32{r1_select[q][0]}}
+                                  | entry_data[1][32 * q +: 32] & {32{r1_select[q][1]}}
+                                  | entry_data[2][32 * q +: 32] & {32{r1_select[q][2]}}
+                                  | entry_data[3][32 * q +: 32] & {32{r1_select[q][3]}};
+  end
 
   assign pop = r1_we;
 
@@ -180,5 +221,24 @@ module rtc_bank_slice #(
       end
     end
   end
+
+  // Check the select copies once the slice has been reset
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
+      tail_one_hot: assert (tail_select == 4'(1) << queue_tail);
+      entry_select: assert (!take0 || wr0_hit == 4'b1111);
+    end
+  end
+
+  pop_one_hot: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    r1_select == {4{4'(1) << $past(queue_head)}});
 
 endmodule

@@ -362,13 +362,13 @@ module rtc_collector #(
 
   // Numbering
   logic         wr0_valid;
-  logic [3:0]   wr0_bank;
   logic [7:0]   wr0_row;
   logic [127:0] wr0_data;
+  logic [15:0][3:0] wr0_hit;
   logic         wr1_valid;
-  logic [3:0]   wr1_bank;
   logic [7:0]   wr1_row;
   logic [127:0] wr1_data;
+  logic [15:0]  wr1_hit;
   logic [15:0]  bank_pop;
   logic         issue0_valid;
   logic [4:0]   issue0_bin;
@@ -418,13 +418,13 @@ module rtc_collector #(
     .next1_wave      (next_wave[1]),
     .space           (space),
     .wr0_valid       (wr0_valid),
-    .wr0_bank        (wr0_bank),
     .wr0_row         (wr0_row),
     .wr0_data        (wr0_data),
+    .wr0_hit         (wr0_hit),
     .wr1_valid       (wr1_valid),
-    .wr1_bank        (wr1_bank),
     .wr1_row         (wr1_row),
     .wr1_data        (wr1_data),
+    .wr1_hit         (wr1_hit),
     .bank_pop        (bank_pop),
     .issue0_valid    (issue0_valid),
     .issue0_bin      (issue0_bin),
@@ -537,11 +537,11 @@ module rtc_collector #(
       .reset     (reset_slices[i / 2]),
       .scan_en   (scan_en),
       .wr0_valid (wr0_valid),
-      .wr0_bank  (wr0_bank),
+      .wr0_hit   (wr0_hit[i]),
       .wr0_row   (wr0_row),
       .wr0_data  (wr0_data),
       .wr1_valid (wr1_valid),
-      .wr1_bank  (wr1_bank),
+      .wr1_hit   (wr1_hit[i]),
       .wr1_row   (wr1_row),
       .wr1_data  (wr1_data),
       .pop       (bank_pop[i]),

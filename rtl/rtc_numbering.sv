@@ -16,13 +16,13 @@ module rtc_numbering #(
   input  [7:0]   next1_wave,
   output         space,
   output         wr0_valid,
-  output [3:0]   wr0_bank,
   output [7:0]   wr0_row,
   output [127:0] wr0_data,
+  output [15:0][3:0] wr0_hit,
   output         wr1_valid,
-  output [3:0]   wr1_bank,
   output [7:0]   wr1_row,
   output [127:0] wr1_data,
+  output [15:0]  wr1_hit,
   input  [15:0]  bank_pop,
   output         issue0_valid,
   output [4:0]   issue0_bin,
@@ -746,8 +746,6 @@ module rtc_numbering #(
   logic [127:0] w_record1;
   logic [4:0] w_bin0;
   logic [4:0] w_bin1;
-  logic [3:0] w_bank0;
-  logic [3:0] w_bank1;
   logic [7:0] w_row0;
   logic [7:0] w_row1;
 
@@ -766,18 +764,35 @@ module rtc_numbering #(
     w_record1 <= head.record1;
     w_bin0 <= head.bin0;
     w_bin1 <= head.bin1;
-    w_bank0 <= head.bank0;
-    w_bank1 <= head.bank1;
     w_row0 <= head.row0;
     w_row1 <= head.row1;
   end
 
+  // Decode the write banks into stage 3
+  // The hits load every cycle from the head control, without issue, and wr0_valid and
+  // wr1_valid qualify them in the slices. The port 0 hit also selects the entry data alone,
+  // so it must stay low for a vacant slot, whose bank reads as 0. Each bank gets four copies
+  // of it, one for each quarter of an entry, so that no select drives a whole entry.
+  for (genvar b = 0; b < 16; b++) begin : g_hit
+    for (genvar c = 0; c < 4; c++) begin : g_copy
+      rtc_select_copy u_hit0 (
+        .clk (clk),
+        .d   (!head_control.vacant[0] && head_control.bank0 == 4'(b)),
+        .q   (wr0_hit[b][c])
+      );
+    end
+
+    rtc_select_copy u_hit1 (
+      .clk (clk),
+      .d   (head_control.bank1 == 4'(b)),
+      .q   (wr1_hit[b])
+    );
+  end
+
   assign wr0_valid = w_valid[0];
-  assign wr0_bank = w_bank0;
   assign wr0_row = w_row0;
   assign wr0_data = w_record0;
   assign wr1_valid = w_valid[1];
-  assign wr1_bank = w_bank1;
   assign wr1_row = w_row1;
   assign wr1_data = w_record1;
 
@@ -894,6 +909,12 @@ module rtc_numbering #(
 
   early_count_read0: assert property (@(posedge clk) disable iff (reset || !checks_armed)
     !in0_valid || forward0 || early0 == direct0);
+
+  write_hit0: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    !w_valid[0] || wr0_hit == 64'(4'b1111) << (4 * $past(head_control.bank0)));
+
+  write_hit1: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    !w_valid[1] || wr1_hit == 16'(1) << $past(head_control.bank1));
 
   early_count_read1: assert property (@(posedge clk) disable iff (reset || !checks_armed)
     !in1_valid || forward1 || early1 == direct1);

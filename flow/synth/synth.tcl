@@ -39,9 +39,12 @@ set reset_copies [regexp -all -line {\S+} [tee -q -s result.string select -list 
 puts "synth: $reset_copies reset copies in the RTL"
 setattr -set reset_copy 1 {rtc_reset_copy*/t:$*dff*}
 
-# Keep each reset copy a module of its own until mapping is done. Flat, Yosys merges the
-# copies that share a D input into one flop.
-setattr -mod -set keep_hierarchy 1 rtc_reset_copy*
+# Keep each reset and select copy a module of its own until mapping is done. Flat, Yosys
+# merges the copies that share a D input into one flop.
+set select_copies [regexp -all -line {\S+} [tee -q -s result.string select -list t:rtc_select_copy*]]
+puts "synth: $select_copies select copies in the RTL"
+setattr -set select_copy 1 {rtc_select_copy*/t:$*dff*}
+setattr -mod -set keep_hierarchy 1 rtc_reset_copy* rtc_select_copy*
 
 # Flatten the rest and count the clock gates
 flatten -noscopeinfo
@@ -133,6 +136,11 @@ if {$copy_flops != $reset_copies} {
   error "synth: $copy_flops flops for $reset_copies reset copies, so some copies were merged or removed"
 }
 puts "synth: $reset_copies reset copies kept"
+set copy_flops [regexp -all -line {\S+} [tee -q -s result.string select -list t:DFF* a:select_copy %i]]
+if {$copy_flops != $select_copies} {
+  error "synth: $copy_flops flops for $select_copies select copies, so some copies were merged or removed"
+}
+puts "synth: $select_copies select copies kept"
 tee -o $synth_dir/check.txt check -mapped -assert
 
 # Write the netlist

@@ -1,0 +1,13 @@
+// Registered select copy
+
+module rtc_select_copy (
+  input        clk,
+  input        d,
+  output logic q
+);
+
+  always_ff @(posedge clk) begin
+    q <= d;
+  end
+
+endmodule
