@@ -129,11 +129,15 @@ Bank slices and the read pipeline
 ---------------------------------
 
 Each ``rtc_bank_slice`` takes a record from either write bus whose bank matches into a
-4-entry write queue (two pushes per cycle at most). R1 is the SRAM's address and control
-register. A read request always wins R1; otherwise the queue head is written, and the
-slice pulses ``pop``. The write data are driven straight from the popped entry, which
-cannot be loaded again before the SRAM has sampled it, because its credit returns only
-after the pop. The SRAM samples R1 at the next edge, and the read data are
+4-entry write queue (two pushes per cycle at most). Register W carries the bank match
+already decoded, as one hit bit for each bank on each bus, and the slice qualifies its own
+hit with the bus's valid bit. The port 0 hit comes in four copies, one for the data select
+of each quarter of an entry, so that no select net spans a whole entry. R1 is the SRAM's
+address and control register. A read request always wins R1; otherwise the queue head is
+written, and the slice pulses ``pop``. The write data are driven straight from the popped
+entry, selected by a one-hot register of the entry with a copy for each quarter of the
+data. The entry cannot be loaded again before the SRAM has sampled it, because its credit
+returns only after the pop. The SRAM samples R1 at the next edge, and the read data are
 captured in R3 at the edge after. Each slice ANDs R3 with its valid bit and ORs it into
 the read chain of its slot and half of the row (``chain_in`` to ``chain_out``). An
 assertion in the slice checks that no read meets a row that is still in its write queue.
