@@ -27,15 +27,18 @@ set macro_clock_passes 8
 set macro_clock_reach 150.0
 
 # Clock gates
-# A gate whose registers spread wider than this is cloned, one gate to each part of its
-# registers along x, so that every gate stands beside the cluster that it drives.
+# A gate whose registers spread wider than clock_gate_span, or number more than
+# clock_gate_sinks, is cloned, one gate to each part of its registers along x, so that every
+# gate stands beside the cluster that it drives. A small cluster keeps the subtree below the
+# gate short, which brings the gate's clock, and so its enable deadline, near its registers'.
 set clock_gate_span 60.0
+set clock_gate_sinks 40
 
 # The tree builder balances each gated subtree on its average, and leaves some gates'
 # registers well ahead of the mean of all registers. Such a gate gets a buffer on its
 # clock pin, which moves its registers towards the mean and its enable deadline later.
 set clock_gate_window 15.0
-set clock_gate_passes 3
+set clock_gate_passes 6
 
 # Port registers
 # Sign-off holds every register on a port path within 5% of the period (47 ps) of the
@@ -358,9 +361,10 @@ proc attach_macro_clocks {detached} {
 }
 
 # Move each clock gate to the middle of its registers, and clone a gate whose registers
-# spread wider than clock_gate_span, splitting them by x into equal parts
+# spread wider than clock_gate_span or number more than clock_gate_sinks, splitting them by
+# x into equal parts
 proc place_clock_gates {} {
-  global clock_gate_span
+  global clock_gate_span clock_gate_sinks
   set block [ord::get_db_block]
   set span_limit [ord::microns_to_dbu $clock_gate_span]
   set gates 0
@@ -385,7 +389,8 @@ proc place_clock_gates {} {
     }
     set sinks [lsort -integer -index 0 $sinks]
     set span [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
-    set parts [expr {max(1, int(ceil(double($span) / $span_limit)))}]
+    set parts [expr {max(1, int(ceil(double($span) / $span_limit)), \
+      int(ceil(double([llength $sinks]) / $clock_gate_sinks)))}]
     set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
     for {set part 0} {$part < $parts} {incr part} {
       set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
