@@ -24,6 +24,12 @@ progress "global route done"
 estimate_parasitics -global_routing
 report_corner_slack "after global route"
 global_route -start_incremental
+
+# Delay the clock gates whose registers come early on the routed estimates
+set clock_gate_prefix groute_gate
+set clock_gate_timing {estimate_parasitics -global_routing}
+balance_clock_gates
+progress "clock gates balanced"
 repair_design_free_test -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns $setup_repair_tns -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin

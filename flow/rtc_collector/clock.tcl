@@ -40,6 +40,13 @@ set clock_gate_sinks 40
 set clock_gate_window 15.0
 set clock_gate_passes 6
 
+# The global-route stage balances the gates again on its routed estimates, where route-e's
+# gated registers came out 78 ps ahead of the mean against 47 ps at the tree. It names its
+# buffers with a prefix of its own and times each pass by its own command.
+set clock_gate_prefix gate
+set clock_gate_timing {estimate_parasitics -placement}
+set clock_gate_legalize detailed_placement
+
 # Port registers
 # Sign-off holds every register on a port path within 5% of the period (47 ps) of the
 # mean arrival of all registers, at every corner. The tree stage aims at 30 ps at SS, so
@@ -456,6 +463,7 @@ proc clock_gate_register {gate} {
 # mean arrival of all registers of their clock at SS
 proc balance_clock_gates {} {
   global clock_gate_window clock_gate_passes port_register_buffer
+  global clock_gate_prefix clock_gate_timing clock_gate_legalize
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -467,7 +475,7 @@ proc balance_clock_gates {} {
   }
   set delayed 0
   for {set pass 1} {$pass <= $clock_gate_passes} {incr pass} {
-    estimate_parasitics -placement
+    uplevel #0 $clock_gate_timing
     set means {}
     set early {}
     set worst_early 0.0
@@ -496,10 +504,10 @@ proc balance_clock_gates {} {
     }
     foreach gate $early {
       insert_buffer -buffer_cell $port_register_buffer -load_pins [get_pins [$gate getName]/CLK] \
-        -buffer_name gate_delay_buffer_$delayed -net_name gate_delay_$delayed
+        -buffer_name ${clock_gate_prefix}_delay_buffer_$delayed -net_name ${clock_gate_prefix}_delay_$delayed
       incr delayed
     }
-    detailed_placement
+    uplevel #0 $clock_gate_legalize
   }
   puts "clock gates: $delayed early gates delayed"
 }
