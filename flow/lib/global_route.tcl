@@ -26,8 +26,11 @@ report_corner_slack "after global route"
 global_route -start_incremental
 
 # Delay the clock gates whose registers come early on the routed estimates
+# insert_buffer legalizes each new buffer through the detailed placer, which stops on a
+# floating-point exception (pointOffMacro) until a detailed_placement has set up its grid.
 set clock_gate_prefix groute_gate
 set clock_gate_timing {estimate_parasitics -global_routing}
+detailed_placement
 balance_clock_gates
 progress "clock gates balanced"
 repair_design_free_test -slew_margin $slew_margin -cap_margin $cap_margin
