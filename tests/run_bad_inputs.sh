@@ -33,6 +33,11 @@ expect_failure synth_reset_copies "reset copies, so some copies were merged or r
   env SYNTH_DIR="$build/synth_reset_copies" RTL_FILES="rtl/rtc_reset_copy.sv tests/cases/reset_copy_unused.sv" \
   flow/synth/synth.sh
 
+# Check the select copy count of synthesis on RTL with a copy that drives nothing
+expect_failure synth_select_copies "select copies, so some copies were merged or removed" \
+  env SYNTH_DIR="$build/synth_select_copies" RTL_FILES="rtl/rtc_select_copy.sv tests/cases/select_copy_unused.sv" \
+  flow/synth/synth.sh
+
 # Check the four-state reset check on RTL whose dispatch valid has lost its reset
 rm -rf "$build/rtl"
 cp -r rtl "$build/rtl"
