@@ -633,3 +633,15 @@ placed, macros aside.
      -
      -
      -
+   * - tree-h
+     - ``90acb05`` (tree) and ``bfe5d1c`` (global route, at 4 threads) in a copy of head-1's build
+     - tree and global route
+     - -103.6 after the tree; -70.4 after global route
+     - -2.2; -10.6
+     - -5.3 SS, -3.0 FF after global route
+     - 0
+     - not routed
+     -
+     -
+     -
+     -
