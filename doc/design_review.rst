@@ -12,7 +12,10 @@ synthesized and final netlists). After the tracker change of ``3a89b48`` the tes
 passed again on the RTL (``bench`` 16 of 16, coverage and mutants, in ``make ci`` at
 ``ed7b88c``), and the gate-level runs passed on the synthesized and the placed netlists
 of run head-1 (``gatesim`` 24 of 24, ``-D stage=2_place``), not yet on a final netlist.
-The flow results name their own runs.
+After the bank slices' select change of ``d4af580`` the testbench passed again on the RTL
+(``bench`` 16 of 16, coverage 3 of 3 and mutants 2 of 2 with the two listed survivors),
+and the gate-level runs on the synthesized and placed netlists of run comb-1 (``gatesim``
+24 of 24), again not on a final netlist. The flow results name their own runs.
 
 .. list-table::
    :header-rows: 1
