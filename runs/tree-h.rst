@@ -85,6 +85,9 @@ the tree stage as it ran.
    * - hold after global route and its repair, SS and FF
      - -5.8 and -14.4 ps
      - -5.3 and -3.0 ps
+   * - hold endpoints and hold buffers of the global-route repair
+     - 1,153 and 215
+     - 2,172 and 3,116
    * - global-route overflow, wire length
      - 0
      - 0, 1,581,350 um
@@ -97,6 +100,11 @@ The worst paths after global route are the texture port's ``tex_ready`` into
 the gate clones among them), and the ingress port register into the numbering's count
 lookup (``u_ingress0.input_data[122]`` to ``u_numbering.fetched0[1]``, -68.7 ps), the
 fanout that the resizer buffers as a chain (full-c's record). The registers of the late
-gates stay up to 80 ps after the mean: the balance only delays early gates. Tree-h
+gates stay up to 80 ps after the mean: the balance only delays early gates. The balance
+at global route costs hold buffers: it delays gated registers, among them the SRAM
+capture registers, whose macro clocks were hung at the tree to lead their drivers, and the
+repair after it put in 3,116 hold buffers against head-1's 215 (comb-1's first miss in
+that repair was ``g_bank[13].u_slice.r3_data[119]``). Leaving the SRAM capture gates out
+of that balance, or hanging the macro clocks again after it, was not tried. Tree-h
 carries neither the scan-chain ends of chainend-1 nor the selects of sel-1; run comb-1
 has all three. It was not routed.
