@@ -645,3 +645,15 @@ placed, macros aside.
      -
      -
      -
+   * - comb-1
+     - ``215c1bd`` (merged as ``ffdd261``), ``make route THREADS=8`` on sel-1's placement
+     - tree, global route, detailed route
+     - -48.4 after the tree; -67.8 after global route
+     - -1.3; -1.6
+     - +2.6 SS, +9.0 FF after global route; 8,855 hold buffers
+     - 0
+     - see the record
+     - 162,019 after the tree
+     -
+     -
+     -

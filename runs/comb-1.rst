@@ -1,0 +1,82 @@
+Run comb-1: the session's fixes together
+========================================
+
+Comb-1 carries every fix judged in runs shift-1, chainend-1, sel-1 and tree-h: the shift
+constraints without hold across the clocks, the scan chains that end at their ports, the
+bank slices' registered selects, and the clock gates cloned at 40 registers and balanced
+again at global route. It is ``make route THREADS=8`` at ``215c1bd`` (branch ``comb``,
+merged into the main line as ``ffdd261``) in a build that holds sel-1's synthesis and
+placement, whose stamps held, so the run began at the tree.
+
+Tree and global route
+---------------------
+
+::
+
+  clock gates: 513 placed at their registers, 385 of them clones
+  clock gates: pass 6, registers -15.7 to 59.7 ps from the mean at ss, 2 early gates
+  hold buffers: 6431 inserted in functional mode
+  insertion core_clk ss: min 516.1 ps, max 852.4 ps
+  port registers core_clk ss: 789, arrival 696.9 to 776.5 ps, skew 79.7 ps, mean of all registers 737.1 ps, farthest 40.2 ps from it
+  port registers core_clk ff: 789, arrival 459.5 to 499.0 ps, skew 39.5 ps, mean of all registers 470.4 ps, farthest 28.6 ps from it
+  macro clock lead ff: 60.2 to 89.2 ps ahead of the earliest driving register
+  hold buffers: 168 inserted in shift mode
+  timing after the setup recheck ss: setup -48.4 ps (tns -1311.9), hold 8.9 ps (tns 0.0)
+  timing after global route ss: setup -146.9 ps (tns -16323.4), hold -34.3 ps (tns -4085.0)
+  clock gates: pass 6, registers -16.0 to 40.5 ps from the mean at ss, 11 early gates
+  clock gates: 450 early gates delayed
+  [INFO RSZ-0032] Inserted 2256 hold buffers.
+  timing after global route repair ss: setup -67.8 ps (tns -1588.5), hold 2.6 ps (tns 0.0)
+  timing after global route repair ff: setup 111.0 ps (tns 0.0), hold 9.0 ps (tns 0.0)
+  global route overflow: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - head-1 (``3a89b48``)
+     - comb-1
+   * - setup after the tree's hold repair, SS
+     - -185.2 ps (TNS -3.6 ns)
+     - -75.9 ps (TNS -2.1 ns)
+   * - setup after the setup recheck, SS / FF
+     - -155.0 / -24.3 ps
+     - -48.4 / +131.6 ps
+   * - hold buffers: tree, shift mode, global route
+     - 5,224, 1,486, 215 (6,925)
+     - 6,431, 168, 2,256 (8,855)
+   * - SRAM clock lead at FF (target 60 to 100 ps)
+     - 35.4 to 93.6 ps
+     - 60.2 to 89.2 ps
+   * - port registers from the mean after the tree, SS / FF
+     - 40.9 / 20.6 ps
+     - 40.2 / 28.6 ps
+   * - setup after global route and its repair, SS
+     - -147.1 ps (TNS -21.8 ns)
+     - -67.8 ps (TNS -1.6 ns)
+   * - setup after global route and its repair, FF
+     - -60.7 ps
+     - +111.0 ps
+   * - hold after global route and its repair, SS / FF
+     - -5.8 / -14.4 ps
+     - +2.6 / +9.0 ps
+   * - global-route overflow
+     - 0
+     - 0
+   * - stage times at 8 threads: tree, global route
+     - 1,336 s, 3,886 s
+     - 1,622 s, 7,802 s
+
+Every remaining setup miss after global route lies on two causes. The texture port's
+``tex_ready`` (input budget 510 ps) reaches the clock-gate enables of the coalescer's skid
+registers and their clones (-67.8 ps); an enable must arrive by the gate's clock, which
+stands ahead of its registers. The ingress port register ``u_ingress0.input_data[120]``
+reaches the numbering's count lookup (``fetched0``, -57.9 ps) through a fanout of about
+300 that the resizer strings as a chain (full-c's record). Hold is met at both corners.
+
+The global-route stage took twice as long as head-1's: its hold repair, which runs on one
+thread, put in 2,256 buffers. Its worst endpoint was an SRAM capture register
+(``g_bank[13].u_slice.r3_data[119]``), whose gate the global-route balance delays
+(tree-h); the endpoints were not listed, so how many of the 2,256 are capture registers
+was not counted. The hold buffers total 8,855 against the few thousand that
+the clock-tree targets set.

@@ -8,7 +8,7 @@ The routed layout of run full-c (macros labelled, wiring drawn by its busiest la
 
 ## Release 1.0
 
-Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis and the tracker RTL (below, "Changes after release 1.0"), and no full run has been made with all of them. The release note is `doc/release.rst`.
+Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"), and no full run has been made with all of them. The release note is `doc/release.rst`.
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
@@ -27,7 +27,7 @@ Figures are from run full-c unless a row names another run.
 | crossings | every crossing listed and proved | 7 of 7 | met |
 | cell count | about 50,000 | 154,297 synthesized (140,006 without buffers), 150,975 placed | missed, in `signoff/pending` |
 | outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | met |
-| placed setup slack (trial target) | no worse than -47 ps at SS | -7.3 ps in run head-1 at `3a89b48`, after the tracker's issue was moved to registers (full-c: -101.7 ps) | met at placement; no full run at that commit |
+| placed setup slack (trial target) | no worse than -47 ps at SS | +1.0 ps in run sel-1 at `d4af580`, with the bank slices' registered selects (head-1 at `3a89b48`: -7.3 ps; full-c: -101.7 ps) | met at placement; no full run at that commit |
 | port registers after the tree | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database (244 of 784 over at SS) | missed on the final database |
 | clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | missed |
 | SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | missed, inputs covered by hold buffers |
@@ -48,7 +48,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup at SS (-89.8 ps): the ingress port register's fanout, which the resizer buffers as a chain (a rebuffer of that net took its path from -101.7 to +45.9 ps at placement in a probe), and the tracker's clock-gate enables through 30 levels of logic (`runs/full-c.rst`).
+- Setup at SS (-89.8 ps in full-c, -124.7 ps in eco-f): eco-f's misses were the crossings lengthened by shift-mode hold buffers, the bank slices' entry and write-data selects and far scan links, each fixed since and judged up to global route in comb-1 (-67.8 ps at SS), which was not taken through the ECO stage or sign-off. What comb-1 still misses is `tex_ready` into the coalescer's clock-gate enables and the ingress port register's fanout, which the resizer buffers as a chain (a rebuffer of that net took its path from -101.7 to +45.9 ps at placement in a probe, `runs/full-c.rst`).
 - Hold after the ECO's route of the whole block (-22.4 ps at SS, -17.5 ps at FF): the repair met hold on estimates, and the new route moved wires that it never saw; a second ECO round was not run.
 - Port-register skew on full-c's final database (99 ps at SS; met at every corner in eco-f, after release 1.0) and clock-pin slew at TT (157 ps at 98 pins; eco-f 140.5 ps at 138); the SRAM clock lead at FF and the hold-buffer count.
 - 39 slew misses at SS on data pins.
@@ -57,13 +57,18 @@ Open, each in `signoff/pending` with its figure:
 
 ## Changes after release 1.0
 
-The tables above stay those of full-c. Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`); no full `make signoff` has run at a commit after `3b2fe76`.
+The tables above stay those of full-c. Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`); no full `make signoff` has run at a commit after `3b2fe76`.
 
 - Floorplan (`6736cfc`): the two coalescer SRAMs stand 0.96 um apart. Abutted, the upper one's lowest pin lay 48 nm from the lower one's M4 obstruction, where full-b, full-c and route-d each left the router's one marker. Run route-e routed fp-1's placement with the gap and left no marker (`route markers: 0`). Its ECO stage (eco-f), which routes the whole block again, left one M2 marker at bank 7's SRAM, where full-b had one.
 - Thread counts (`2d867b6`): placement is pinned at 4 threads, since it took as long at 8 (route-d) as at 4 (fp-1); the clock tree, routing and the ECO stage stay at 8.
 - ECO stage (`b3b991e`): the port registers are balanced again on the extracted clock wires before the repairs (five rounds of moves), and a clock buffer left without loads by the balance is removed. Eco-e's route had stopped on such a buffer (DRT-0222); a probe on route-d's database removed exactly that one. On route-e's database (run eco-f) the port registers were 84.8 ps from the mean at SS once extracted (186 of 789 over the 47.15 ps window); after the balance and the route of the whole block they were within 44.4 ps at SS and 30.6 ps at FF, none over, for the first time on a routed database. Setup went from -92.8 to -124.7 ps at SS, hold to -12.7 ps at SS and -21.9 ps at FF, and slew misses from 42 to 106. The worst setup paths are fabric-to-core crossings that the shift-mode hold repair filled with about fifty buffers each, because the shift constraints time the two clocks together, with hold on the crossings, and the core clock arrives about 640 ps after the fabric clock; the fix (no hold check between the clocks in shift mode, where the scan flip-flops capture SI and no chain crosses) was not run. The sign-off run of eco-f (`make signoff THREADS=8` in route-e's build at `b3b991e`) ended `SIGNOFF FAIL rtc_collector (not signed off): 24 passed; failed: record; open: routing, slack, clocks, electrical`: port skew passed at every corner, hold missed at 1, 8 and 175 endpoints at SS, TT and FF (full-c: 84, 18 and 257), setup -124.7 ps, clock slew 140.5 ps at TT, 96 slew misses at SS, and one M2 marker at bank 7's SRAM; `record` failed because its setup slack and wire length differ from full-c's recorded figures (`runs/route-e.rst`). A hold margin of 35 ps was tried in eco-d (67,854 hold buffers, SS setup -178.2 ps, DPL-0036), so the margin stays 10 ps.
 - Synthesis (`9fe9650`) runs on one thread. Full-b, full-c and route-d gave 153,952, 154,297 and 153,997 cells from the same inputs: `splitnets` creates its nets in the order of their memory addresses, which the parser and worker threads changed from run to run. With one thread two runs in one checkout gave identical netlists, but a checkout at another path or environment can still give another netlist (154,127 against 154,247 cells in two folders).
 - Tracker (`f92f225`, `3a89b48`): the issue of a queue entry reads a registered room test (`run_full_q`) and a one-hot copy of the queue head, so the entry clock-gate enables no longer wait on the run-queue sum. Behaviour is unchanged, which two assertions check in every cycle of the testbench. Placed setup at SS went to -16.0 ps (tracker-1) and -7.3 ps (head-1, `make place` at `3a89b48`), from -45.0 ps (fp-1) and -94.5 ps (route-d). After the tree the tracker's enables still missed by about 100 ps (tracker-1, head-1); after global route (head-1, -147.1 ps at SS) none is among the misses, which are led by scan links that the restitch draws across the die to the scan ports and by the texture port's `tex_ready` into the coalescer's clock-gate enables. Head-1 was not routed.
+- Shift constraints (`cc36cad`): the clock crossings keep the functional mode's 943 ps bound and lose their hold check in shift mode too. The library's SDFH cells have a D-pin hold arc with no condition on SE, so the case analysis on SE left the crossings timed, and with the core tree about 580 ps later than the fabric tree the shift-mode hold repair filled them with buffers (eco-f's worst paths). No chain crosses the clocks. In run shift-1 the tree stage's shift-mode repair added 105 hold buffers instead of 1,486; shift-mode hold before it went from -553.1 to +8.9 ps at SS.
+- Scan restitch (`2271b66`): each chain starts and ends on the free flip-flop nearest its own ports (about 73 um away on the core clock), which took the scan-port paths from -148.5 ps (`scan_out[8]`) and -141.3 ps (`scan_in[7]`) to +263.4 and +201.1 ps at the tree (chainend-1), with the chain check at 24 of 24.
+- Bank slices (`d4af580`): register W carries the bank hits decoded, four copies of the port 0 hit for each bank, and each quarter of an entry, and of the SRAM write data, takes its select from a registered one-hot copy (instances of `rtc_select_copy`, 336, counted in synthesis). Placed setup at SS went from -7.3 to +1.0 ps (sel-1) for 2,984 more cells (157,294 synthesized). Bench, coverage, mutants (the same two survivors), the four-state check and the gate-level runs on the synthesized and placed netlists (comb-1) passed.
+- Clock gates (`90acb05`, `6f16bd2`, `bfe5d1c`): a gate that drives more than 40 registers is cloned (513 gates instead of 147), the gate balance runs up to six passes, and the global-route stage balances the gates again on its routed estimates. On head-1's netlist (tree-h) setup after global route went from -147.1 to -70.4 ps at SS, for 3,116 hold buffers in the global-route repair instead of 215.
+- Run comb-1 (`make route THREADS=8` at `215c1bd`, all of the above, from sel-1's placement): setup -48.4 ps at SS after the tree, -67.8 ps (TNS -1.6 ns) after global route with hold met at SS and FF, +111.0 ps at FF, no overflow, the SRAM clock lead at FF inside its window (60.2 to 89.2 ps), and 8,855 hold buffers in all. The misses left after global route are `tex_ready` into the coalescer's clock-gate enables and the ingress port register's fanout into the numbering's count lookup. Its detailed route ran after these figures; see its record.
 
 ## Running
 
@@ -88,4 +93,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 | `make signoff` | everything to GDS and the views, the full `signoff` run, and the own checks on the final layout (`make final_checks`) |
 | `make ci` | all that CI runs |
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `make ci` in 24 minutes (1,452 s) on this machine at commit `ed7b88c` (with the tracker change of `3a89b48`), while an ECO stage of 8 threads shared the machine, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors). The flow pins its thread counts: placement runs at 4 threads (`PLACE_THREADS`), the clock tree, routing and the ECO stage at 8 (`THREADS`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`). In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 29 minutes (1,712 s) on this machine at commit `ffdd261` (with the bank slices' selects of `d4af580` and the select-copy bad input), while a global route of 8 threads and one of 4 shared the machine, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected). The flow pins its thread counts: placement runs at 4 threads (`PLACE_THREADS`), the clock tree, routing and the ECO stage at 8 (`THREADS`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`). In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75.
