@@ -80,3 +80,67 @@ thread, put in 2,256 buffers. Its worst endpoint was an SRAM capture register
 (tree-h); the endpoints were not listed, so how many of the 2,256 are capture registers
 was not counted. The hold buffers total 8,855 against the few thousand that
 the clock-tree targets set.
+
+Detailed route
+--------------
+
+::
+
+  route markers: 0
+  unrouted nets: 0
+  detail_route: 3980.90 s, 26649172 kB peak
+
+The routed database was then timed as the ECO stage times its first extraction, by hand:
+nets that share an instance's name renamed, the kit's rules extracted in a session of
+their own (``flow/lib/eco_extract.tcl``), and each mode's constraints read over the SPEF
+in OpenROAD. The same steps on route-e's routed database gave exactly the figures of
+eco-f's first extraction. The ECO stage and the sign-off run were not run on comb-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted, before the ECO stage
+     - route-e
+     - comb-1
+   * - setup, SS
+     - -92.8 ps (TNS -29.5 ns, 1,141 endpoints)
+     - -73.7 ps (TNS -3.3 ns, 124 endpoints)
+   * - setup, FF
+     - +63.8 ps
+     - +124.9 ps
+   * - hold, SS (both modes)
+     - -42.4 ps (TNS -2.3 ns)
+     - -27.5 ps (TNS -1.2 ns)
+   * - hold, FF (functional)
+     - -25.9 ps (TNS -0.7 ns)
+     - -15.0 ps (TNS -0.8 ns, 192 endpoints)
+   * - router markers
+     - 0
+     - 0
+
+The setup misses at SS, by start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - worst (ps)
+     - endpoints
+   * - ``u_ingress0.input_data`` to ``u_numbering.fetched0``
+     - -73.7
+     - 5
+   * - ``wr1_valid`` to the entry clock-gate enables of the bank slices (gate and clones)
+     - -68.2
+     - 36
+   * - ``u_dispatch.queue_head`` to ``u_dispatch.r6_data``
+     - -54.5
+     - 27
+   * - ``tex_ready`` to the coalescer's skid clock-gate enables
+     - -45.5
+     - 4
+
+The hold misses at FF are almost all the numbering queue's entry loads
+(``u_numbering.s2_pair`` to ``g_entry.entry_pair``, 182 endpoints, -15.0 ps), which the
+ECO stage's repair would see on extracted wires. The clone of each entry gate brings the
+port 1 write valid, broadcast to the 16 slices, to four enables where there was one; its
+enables are the new miss of this run.

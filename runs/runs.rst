@@ -650,9 +650,9 @@ placed, macros aside.
      - tree, global route, detailed route
      - -48.4 after the tree; -67.8 after global route
      - -1.3; -1.6
-     - +2.6 SS, +9.0 FF after global route; 8,855 hold buffers
+     - +2.6 SS, +9.0 FF after global route; -27.5 SS, -15.0 FF routed and extracted; 8,855 hold buffers
      - 0
-     - see the record
+     - 0 router markers; -73.7 ps setup at SS routed and extracted (124 endpoints)
      - 162,019 after the tree
      -
      -

@@ -48,7 +48,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup at SS (-89.8 ps in full-c, -124.7 ps in eco-f): eco-f's misses were the crossings lengthened by shift-mode hold buffers, the bank slices' entry and write-data selects and far scan links, each fixed since and judged up to global route in comb-1 (-67.8 ps at SS), which was not taken through the ECO stage or sign-off. What comb-1 still misses is `tex_ready` into the coalescer's clock-gate enables and the ingress port register's fanout, which the resizer buffers as a chain (a rebuffer of that net took its path from -101.7 to +45.9 ps at placement in a probe, `runs/full-c.rst`).
+- Setup at SS (-89.8 ps in full-c, -124.7 ps in eco-f): eco-f's misses were the crossings lengthened by shift-mode hold buffers, the bank slices' entry and write-data selects and far scan links, each fixed since and judged up to global route in comb-1 (-67.8 ps at SS), and to -73.7 ps on 124 endpoints once routed and extracted, not taken through the ECO stage or sign-off. What comb-1 still misses is the ingress port register's fanout, the port 1 write valid into the entry clock-gate enables, the dispatch queue head and `tex_ready` into the coalescer's clock-gate enables; the ingress fanout is one, which the resizer buffers as a chain (a rebuffer of that net took its path from -101.7 to +45.9 ps at placement in a probe, `runs/full-c.rst`).
 - Hold after the ECO's route of the whole block (-22.4 ps at SS, -17.5 ps at FF): the repair met hold on estimates, and the new route moved wires that it never saw; a second ECO round was not run.
 - Port-register skew on full-c's final database (99 ps at SS; met at every corner in eco-f, after release 1.0) and clock-pin slew at TT (157 ps at 98 pins; eco-f 140.5 ps at 138); the SRAM clock lead at FF and the hold-buffer count.
 - 39 slew misses at SS on data pins.
@@ -68,7 +68,7 @@ The tables above stay those of full-c. Figures in this section name their runs (
 - Scan restitch (`2271b66`): each chain starts and ends on the free flip-flop nearest its own ports (about 73 um away on the core clock), which took the scan-port paths from -148.5 ps (`scan_out[8]`) and -141.3 ps (`scan_in[7]`) to +263.4 and +201.1 ps at the tree (chainend-1), with the chain check at 24 of 24.
 - Bank slices (`d4af580`): register W carries the bank hits decoded, four copies of the port 0 hit for each bank, and each quarter of an entry, and of the SRAM write data, takes its select from a registered one-hot copy (instances of `rtc_select_copy`, 336, counted in synthesis). Placed setup at SS went from -7.3 to +1.0 ps (sel-1) for 2,984 more cells (157,294 synthesized). Bench, coverage, mutants (the same two survivors), the four-state check and the gate-level runs on the synthesized and placed netlists (comb-1) passed.
 - Clock gates (`90acb05`, `6f16bd2`, `bfe5d1c`): a gate that drives more than 40 registers is cloned (513 gates instead of 147), the gate balance runs up to six passes, and the global-route stage balances the gates again on its routed estimates. On head-1's netlist (tree-h) setup after global route went from -147.1 to -70.4 ps at SS, for 3,116 hold buffers in the global-route repair instead of 215.
-- Run comb-1 (`make route THREADS=8` at `215c1bd`, all of the above, from sel-1's placement): setup -48.4 ps at SS after the tree, -67.8 ps (TNS -1.6 ns) after global route with hold met at SS and FF, +111.0 ps at FF, no overflow, the SRAM clock lead at FF inside its window (60.2 to 89.2 ps), and 8,855 hold buffers in all. The misses left after global route are `tex_ready` into the coalescer's clock-gate enables and the ingress port register's fanout into the numbering's count lookup. Its detailed route ran after these figures; see its record.
+- Run comb-1 (`make route THREADS=8` at `215c1bd`, all of the above, from sel-1's placement): setup -48.4 ps at SS after the tree, -67.8 ps (TNS -1.6 ns) after global route with hold met at SS and FF, +111.0 ps at FF, no overflow, the SRAM clock lead at FF inside its window (60.2 to 89.2 ps), and 8,855 hold buffers in all. The misses left after global route are `tex_ready` into the coalescer's clock-gate enables and the ingress port register's fanout into the numbering's count lookup. Its detailed route left no marker, and timed on extracted wires before any ECO (as the ECO stage times its first extraction) it gives -73.7 ps at SS on 124 endpoints (TNS -3.3 ns) against route-e's -92.8 ps on 1,141 (TNS -29.5 ns), and hold -27.5 ps at SS and -15.0 ps at FF against -42.4 and -25.9 ps. The ECO stage and the sign-off run were not run on it.
 
 ## Running
 
