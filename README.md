@@ -48,7 +48,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup at SS (-89.8 ps in full-c, -124.7 ps in eco-f): eco-f's misses were the crossings lengthened by shift-mode hold buffers, the bank slices' entry and write-data selects and far scan links, each fixed since and judged up to global route in comb-1 (-67.8 ps at SS), and to -73.7 ps on 124 endpoints once routed and extracted, not taken through the ECO stage or sign-off. What comb-1 still misses is the ingress port register's fanout, the port 1 write valid into the entry clock-gate enables, the dispatch queue head and `tex_ready` into the coalescer's clock-gate enables; the ingress fanout is one, which the resizer buffers as a chain (a rebuffer of that net took its path from -101.7 to +45.9 ps at placement in a probe, `runs/full-c.rst`).
+- Setup at SS (-89.8 ps in full-c, -124.7 ps in eco-f): eco-f's misses were the crossings lengthened by shift-mode hold buffers, the bank slices' entry and write-data selects and far scan links, each fixed since and judged up to global route in comb-1 (-67.8 ps at SS), and to -73.7 ps on 124 endpoints once routed and extracted, not taken through the ECO stage or sign-off. What comb-1 still misses is the ingress port register's fanout, the port 1 write valid into the entry clock-gate enables, the dispatch queue head and `tex_ready` into the coalescer's clock-gate enables. The resizer buffers the ingress fanout as a chain (a rebuffer of that net took its path from -101.7 to +45.9 ps at placement in a probe, `runs/full-c.rst`).
 - Hold after the ECO's route of the whole block (-22.4 ps at SS, -17.5 ps at FF): the repair met hold on estimates, and the new route moved wires that it never saw; a second ECO round was not run.
 - Port-register skew on full-c's final database (99 ps at SS; met at every corner in eco-f, after release 1.0) and clock-pin slew at TT (157 ps at 98 pins; eco-f 140.5 ps at 138); the SRAM clock lead at FF and the hold-buffer count.
 - 39 slew misses at SS on data pins.
