@@ -144,3 +144,10 @@ The hold misses at FF are almost all the numbering queue's entry loads
 ECO stage's repair would see on extracted wires. The clone of each entry gate brings the
 port 1 write valid, broadcast to the 16 slices, to four enables where there was one; its
 enables are the new miss of this run.
+
+.. image:: comb-1-routed.png
+
+The routed picture of comb-1's detailed route (``scripts/layout_png.py`` in route mode on a
+DEF written from ``5_route.odb``, run by hand): the wiring by its busiest layer, the clock
+tree in magenta, macros outlined and labelled. No congestion picture was drawn for this
+run; its global route reported no overflow on any layer.
