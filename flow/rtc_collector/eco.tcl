@@ -44,9 +44,10 @@ set eco_route_peak_gb 34
 # each pass (11.5 minutes for the first at 8 threads, against about an hour for the whole
 # detailed-route stage), and stopped on a pin without an access point (DRT-1231) in its
 # third pass. In changed-nets mode a route that stops so is run again with that net's
-# wire destroyed, at most eco_access_retries times.
+# wire destroyed, at most eco_access_retries times; each retry routes the changed nets
+# from the start, and a moved neighbour can leave more than one pin without access.
 set eco_full_reroute [expr {[info exists ::env(ECO_FULL_REROUTE)] ? $::env(ECO_FULL_REROUTE) : 1}]
-set eco_access_retries 1
+set eco_access_retries 3
 
 # Port registers
 # Sign-off holds every register on a port path within 5% of the period of the mean arrival
