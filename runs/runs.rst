@@ -657,3 +657,15 @@ placed, macros aside.
      -
      -
      -
+   * - eco-g
+     - ``d072530``, ``ECO_FULL_REROUTE=0 make signoff THREADS=8`` in comb-1's build
+     - ECO stage, stopped after its route
+     - -73.7 extracted before the repairs; -69.6 on estimates after them
+     - -3.6; -3.4
+     - -27.5 SS, -15.0 FF extracted; +10.0 SS and FF on estimates after 2,822 hold buffers
+     - not read
+     - 902 router markers in one window at the ingress pins; 24 nets unrouted
+     -
+     -
+     -
+     -
