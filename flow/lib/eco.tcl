@@ -374,10 +374,17 @@ for {set round 1} {1} {incr round} {
 
   # Repair setup, with SLVT allowed
   # repair_timing turns to the global routes on a fully routed design, so while no cell
-  # has changed it repairs setup without new buffers, to stay clear of RSZ-0074.
+  # has changed it repairs setup without new buffers, to stay clear of RSZ-0074. With the
+  # incremental global route open it removes no buffer either: its first move takes a
+  # buffer out and merges the two nets' global routes, and the routes read back from the
+  # routed database do not always meet at the buffer's pin (GRT-0703, which stopped the
+  # setup repair at once in full-c and in eco-g).
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
   set buffering [expr {[design_is_routed] ? "-skip_buffering" : ""}]
+  if {!$eco_full_reroute} {
+    lappend buffering -skip_buffer_removal
+  }
   if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns \
     -max_passes $eco_setup_passes {*}$buffering} message]} {
     if {![string match *GRT-0703* $message]} {
@@ -439,6 +446,20 @@ for {set round 1} {1} {incr round} {
     global_route -allow_congestion -congestion_iterations $congestion_iterations
   } else {
     global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
+    if {$eco_route eq "guides"} {
+      set destroyed 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr destroyed
+        }
+      }
+      puts "eco route: wires of all $destroyed signal nets destroyed, the block is routed again along the kept global routes"
+    }
   }
   progress "round $round: changed nets routed globally"
 
@@ -475,7 +496,7 @@ for {set round 1} {1} {incr round} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $eco_full_reroute || $attempt >= $eco_access_retries} {
+    if {![llength $pins] || $eco_route ne "changed" || $attempt >= $eco_access_retries} {
       stop_flow "the ECO route stopped ($message)"
     }
     foreach {line pin} $pins {

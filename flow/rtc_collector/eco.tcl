@@ -38,15 +38,26 @@ set eco_congestion_iterations 5
 # machine has this much free beside what the session already holds.
 set eco_route_peak_gb 34
 
-# Pin access
-# The ECO routes the whole block again (ECO_FULL_REROUTE=0 routes the changed nets only).
-# Full-b's ECO, which routed only its 7,941 changed nets, still swept the whole die in
-# each pass (11.5 minutes for the first at 8 threads, against about an hour for the whole
-# detailed-route stage), and stopped on a pin without an access point (DRT-1231) in its
-# third pass. In changed-nets mode a route that stops so is run again with that net's
-# wire destroyed, at most eco_access_retries times; each retry routes the changed nets
-# from the start, and a moved neighbour can leave more than one pin without access.
-set eco_full_reroute [expr {[info exists ::env(ECO_FULL_REROUTE)] ? $::env(ECO_FULL_REROUTE) : 1}]
+# Route of the changes
+# ECO_ROUTE chooses how the changes are routed:
+#   full     every signal wire is destroyed and the block is routed again from a new global
+#            route (full-c, eco-f, eco-h). The new global route differs from the routed
+#            stage's: eco-f's setup went from -110.7 ps on estimates to -124.7 ps extracted.
+#   changed  the changed nets alone are routed globally (incremental) and in detail, the
+#            other wires kept. Full-b's route of 7,941 changed nets stopped on a pin without
+#            an access point (DRT-1231) in its third pass; eco-g's route of 7,223 ended its
+#            12 passes with about a thousand markers, against none in the routed stage.
+#   guides   the changed nets are routed globally (incremental), every other net keeps the
+#            global route of the routed stage, and then every signal wire is destroyed and
+#            the block is routed in detail again along those guides.
+# In changed-nets mode a route that stops on DRT-1231 is run again with that net's wire
+# destroyed, at most eco_access_retries times; each retry routes the changed nets from the
+# start, and a moved neighbour can leave more than one pin without access.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {full changed guides}} {
+  stop_flow "ECO_ROUTE must be full, changed or guides, not $eco_route"
+}
+set eco_full_reroute [expr {$eco_route eq "full"}]
 set eco_access_retries 3
 
 # Port registers
