@@ -345,6 +345,13 @@ for {set round 1} {1} {incr round} {
     break
   }
 
+  # Open the incremental global route before any change, when the changed nets are routed
+  # globally on their own: a net made before it opens gets no global route, and the router
+  # leaves it unrouted (eco-g: 24 nets of the port-register balance).
+  if {!$eco_full_reroute} {
+    global_route -start_incremental
+  }
+
   # Balance the port registers again on the extracted clock wires
   # The tree stage balances them on placement estimates: full-b's were 50 ps from the mean
   # at the tree and 70 ps once extracted, full-c's 37.6 and 99 ps.
@@ -362,10 +369,7 @@ for {set round 1} {1} {incr round} {
   # In full-reroute mode the global routes are made again from scratch after the repairs,
   # so no incremental route is kept open while the resizer changes nets: in full-c the
   # open incremental route stopped the setup repair at once with GRT-0703 (no segment
-  # connects to the pin position) on a net that the slew repair had split.
-  if {!$eco_full_reroute} {
-    global_route -start_incremental
-  }
+  # connects to the pin position).
 
   # Repair slew and capacitance in LVT, with scan_en's tree included (functional mode is loaded)
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
