@@ -42,14 +42,19 @@ set eco_route_peak_gb 34
 # ECO_ROUTE chooses how the changes are routed:
 #   full     every signal wire is destroyed and the block is routed again from a new global
 #            route (full-c, eco-f, eco-h). The new global route differs from the routed
-#            stage's: eco-f's setup went from -110.7 ps on estimates to -124.7 ps extracted.
+#            stage's, the clock nets' too: eco-f's setup went from -110.7 ps on estimates to
+#            -124.7 ps extracted, and eco-h's from -69.6 to -98.3 ps, with hold from +10 to
+#            -50.7 ps at FF and the port registers from 35.4 to 68.5 ps off the mean.
 #   changed  the changed nets alone are routed globally (incremental) and in detail, the
 #            other wires kept. Full-b's route of 7,941 changed nets stopped on a pin without
 #            an access point (DRT-1231) in its third pass; eco-g's route of 7,223 ended its
 #            12 passes with about a thousand markers, against none in the routed stage.
 #   guides   the changed nets are routed globally (incremental), every other net keeps the
 #            global route of the routed stage, and then every signal wire is destroyed and
-#            the block is routed in detail again along those guides.
+#            the block is routed in detail again along those guides. Eco-i ran its repairs
+#            so (setup -69.6 ps on estimates, hold met, no GRT-0703) and its global route of
+#            7,892 changed nets in 24 minutes; the kernel stopped its detailed route for
+#            memory, beside another run's sign-off, so its routed result is not known.
 # In changed-nets mode a route that stops on DRT-1231 is run again with that net's wire
 # destroyed, at most eco_access_retries times; each retry routes the changed nets from the
 # start, and a moved neighbour can leave more than one pin without access.
