@@ -345,6 +345,13 @@ for {set round 1} {1} {incr round} {
     break
   }
 
+  # Open the incremental global route before any change, when the changed nets are routed
+  # globally on their own: a net made before it opens gets no global route, and the router
+  # leaves it unrouted (eco-g: 24 nets of the port-register balance).
+  if {!$eco_full_reroute} {
+    global_route -start_incremental
+  }
+
   # Balance the port registers again on the extracted clock wires
   # The tree stage balances them on placement estimates: full-b's were 50 ps from the mean
   # at the tree and 70 ps once extracted, full-c's 37.6 and 99 ps.
@@ -362,10 +369,7 @@ for {set round 1} {1} {incr round} {
   # In full-reroute mode the global routes are made again from scratch after the repairs,
   # so no incremental route is kept open while the resizer changes nets: in full-c the
   # open incremental route stopped the setup repair at once with GRT-0703 (no segment
-  # connects to the pin position) on a net that the slew repair had split.
-  if {!$eco_full_reroute} {
-    global_route -start_incremental
-  }
+  # connects to the pin position).
 
   # Repair slew and capacitance in LVT, with scan_en's tree included (functional mode is loaded)
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -374,10 +378,17 @@ for {set round 1} {1} {incr round} {
 
   # Repair setup, with SLVT allowed
   # repair_timing turns to the global routes on a fully routed design, so while no cell
-  # has changed it repairs setup without new buffers, to stay clear of RSZ-0074.
+  # has changed it repairs setup without new buffers, to stay clear of RSZ-0074. With the
+  # incremental global route open it removes no buffer either: its first move takes a
+  # buffer out and merges the two nets' global routes, and the routes read back from the
+  # routed database do not always meet at the buffer's pin (GRT-0703, which stopped the
+  # setup repair at once in full-c and in eco-g).
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
   set buffering [expr {[design_is_routed] ? "-skip_buffering" : ""}]
+  if {!$eco_full_reroute} {
+    lappend buffering -skip_buffer_removal
+  }
   if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns \
     -max_passes $eco_setup_passes {*}$buffering} message]} {
     if {![string match *GRT-0703* $message]} {
@@ -439,6 +450,20 @@ for {set round 1} {1} {incr round} {
     global_route -allow_congestion -congestion_iterations $congestion_iterations
   } else {
     global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
+    if {$eco_route eq "guides"} {
+      set destroyed 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr destroyed
+        }
+      }
+      puts "eco route: wires of all $destroyed signal nets destroyed, the block is routed again along the kept global routes"
+    }
   }
   progress "round $round: changed nets routed globally"
 
@@ -475,7 +500,7 @@ for {set round 1} {1} {incr round} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $eco_full_reroute || $attempt >= $eco_access_retries} {
+    if {![llength $pins] || $eco_route ne "changed" || $attempt >= $eco_access_retries} {
       stop_flow "the ECO route stopped ($message)"
     }
     foreach {line pin} $pins {
