@@ -54,8 +54,10 @@ Diagnosis:
   port registers crowd the fixed wires of their neighbours. Comb-1's detailed route of the
   whole block left none. The route took 86 minutes against comb-1's 66 for the whole block.
 
-Fixes, in ``flow/lib/eco.tcl``: the incremental route opens before the port-register
-balance, the setup repair removes no buffer while it is open, and a third route mode,
-``guides``, routes the changed nets globally, keeps every other net's global route and
-then routes the whole block in detail again along them (run eco-i). The route of the
-whole block from a new global route (``full``) stays the default.
+Fixes, in ``flow/lib/eco.tcl`` (``d2490d2``, ``613e1b0``): the incremental route opens
+before the port-register balance, the setup repair removes no buffer while it is open, and
+``ECO_ROUTE`` (``full``, ``changed`` or ``guides``) replaces ``ECO_FULL_REROUTE``; eco-g's
+mode is ``changed``. The third mode, ``guides``, routes the changed nets globally, keeps
+every other net's global route and then routes the whole block in detail again along them
+(run eco-i). The route of the whole block from a new global route (``full``) stays the
+default.

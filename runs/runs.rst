@@ -669,3 +669,39 @@ placed, macros aside.
      -
      -
      -
+   * - eco-h
+     - ``d072530``, ``make signoff THREADS=8`` in a copy of comb-1's build
+     - ECO stage (route of the whole block from a new global route), views, sign-off
+     - -69.6 on estimates after the repairs; -98.3 extracted and in sign-off (143 endpoints)
+     - -1.0; -4.8
+     - sign-off: -27.8 SS, -39.5 TT, -50.7 FF (257, 109 and 354 endpoints)
+     - not read
+     - 9 router markers at the ingress pins; LVS one short (VDD)
+     - see record
+     -
+     -
+     -
+   * - eco-i
+     - ``d2490d2``, ``ECO_ROUTE=guides make eco THREADS=8`` in a copy of comb-1's build
+     - ECO stage, stopped for memory in its detailed route
+     - -69.6 on estimates after the repairs
+     - -1.0
+     - +10.0 SS and FF on estimates
+     - not read
+     - not routed
+     -
+     -
+     -
+     -
+   * - grbal-1
+     - ``3c5d6ab`` (branch ``grbal``), ``make groute THREADS=8`` from comb-1's tree
+     - global route, stopped by hand in its setup repair to free memory for eco-g's route
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
