@@ -77,8 +77,13 @@ reaches the numbering's count lookup (``fetched0``, -57.9 ps) through a fanout o
 The global-route stage took twice as long as head-1's: its hold repair, which runs on one
 thread, put in 2,256 buffers. Its worst endpoint was an SRAM capture register
 (``g_bank[13].u_slice.r3_data[119]``), whose gate the global-route balance delays
-(tree-h); the endpoints were not listed, so how many of the 2,256 are capture registers
-was not counted. The hold buffers total 8,855 against the few thousand that
+(tree-h). Counted afterwards from the databases (the instances of ``4_groute.odb`` that
+``3_cts.odb`` lacks, each buffer classed by the first register or cell on its output net),
+1,074 of the buffers that the stage added drive a bank slice's capture register
+(``g_bank[*].u_slice.r3_data``) and 87 an entry's data register; the rest drive logic or
+other buffers. Branch ``grbal`` (``3c5d6ab``) keeps the 64 gates whose registers take only
+SRAM read data out of the global-route balance; its global route (grbal-1) was stopped by
+hand in its setup repair to free memory for eco-g's route, so its effect is not known. The hold buffers total 8,855 against the few thousand that
 the clock-tree targets set.
 
 Detailed route
