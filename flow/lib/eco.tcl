@@ -301,6 +301,22 @@ proc remove_unloaded_buffers {} {
   return $removed
 }
 
+# Destroy the wires of every signal net and return how many were destroyed
+proc destroy_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
 # Return a field of a /proc file in GB
 proc memory_gb {path field} {
   set file [open $path]
@@ -435,34 +451,12 @@ for {set round 1} {1} {incr round} {
   }
   puts "eco nets: [llength $changed_nets] to reroute"
   if {$eco_full_reroute} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-    puts "eco route: wires of all $destroyed signal nets destroyed, the block is routed again from a new global route"
+    puts "eco route: wires of all [destroy_signal_wires] signal nets destroyed, the block is routed again from a new global route"
     global_route -allow_congestion -congestion_iterations $congestion_iterations
   } else {
     global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
     if {$eco_route eq "guides"} {
-      set destroyed 0
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr destroyed
-        }
-      }
-      puts "eco route: wires of all $destroyed signal nets destroyed, the block is routed again along the kept global routes"
+      puts "eco route: wires of all [destroy_signal_wires] signal nets destroyed, the block is routed again along the kept global routes"
     }
   }
   progress "round $round: changed nets routed globally"

@@ -2,9 +2,9 @@
 
 `rtc_collector` is the ray-termination and miss-shader collector of one ray-tracing core. It takes terminated rays from the traversal cluster on two 128-bit ports, numbers each ray within its originating wave, sorts the rays into bins by miss shader and payload layout, and sends each bin to the shader wave launcher as waves of up to 32 rays on a 256-bit port. Rays that need an environment lookup also leave, grouped by direction octant, on the texture port. Completions come back in any order, and scatter-back tokens leave in each wave's sequence order. It is built flat in ASAP7 at 1.06 GHz (943 ps) with 16 `fakeram_256x128` bank SRAMs, two `fakeram_256x64` octant SRAMs and two `fakeregfile_128x64` register files.
 
-![Routed layout, run full-c](runs/full-c-routed.png)
+![Routed layout, run eco-h](runs/eco-h-routed.png)
 
-The routed layout of run full-c (macros labelled, wiring drawn by its busiest layer, the clock tree on top): the 16 bank SRAMs stand in eight pairs along the north edge with the bank slices between them, the ingress and numbering logic below the north pins at the centre, dispatch and the wave builder west of the south pins, the tracker east of them with its two register files back to back, and the coalescer with its octant SRAMs at the east end. The placed layout by unit is `runs/full-c-place.png`, the global-route congestion `runs/full-c-congestion.png`.
+The routed layout of run eco-h, the latest sign-off run of the design (macros labelled, wiring drawn by its busiest layer, the clock tree on top): the 16 bank SRAMs stand in eight pairs along the north edge with the bank slices between them, the ingress and numbering logic below the north pins at the centre, dispatch and the wave builder west of the south pins, the tracker east of them with its two register files back to back, and the coalescer with its octant SRAMs at the east end. The placed layout by unit is `runs/full-c-place.png`, the global-route congestion `runs/full-c-congestion.png` (both of release 1.0's run full-c), and full-c's routed layout `runs/full-c-routed.png`.
 
 ## Release 1.0
 
@@ -12,52 +12,58 @@ Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff T
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
+## Latest sign-off: run eco-h
+
+The design with every change after release 1.0 was judged once, in run eco-h: `make signoff THREADS=8` at `d072530` in a copy of run comb-1's build, whose stamps held up to the detailed route, so the run began at the ECO stage (`runs/comb-1.rst`, `runs/eco-h.rst`). It was not a run from an empty `build/`: the stages up to the detailed route are comb-1's at `215c1bd`, and the commits between `215c1bd` and `d072530` change no input of those stages. Its sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 23 passed; failed: lvs, record; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults`; `record` failed because its figures differ from release 1.0's recorded ones (hold, wire length, power, timed and excepted endpoints, exceptions). The ECO stage's route of the whole block from a new global route undid what its repairs had met on estimates (setup -69.6 ps, hold met, port registers within 35.4 ps): comb-1's routed database, before any ECO, timed at -73.7 ps at SS with hold -27.5 ps at SS and -15.0 ps at FF. The design is **not signed off**.
+
 ## Targets against results
 
-Figures are from run full-c unless a row names another run.
+The column full-c is release 1.0 (`3b2fe76`); the column eco-h is the latest sign-off run, of the design at `d072530` (above).
 
-| target | specification | measured | state |
-|---|---|---|---|
-| sustained ingress and dispatch rate | 2 rays per cycle | 2.000 and 2.000 in the bench and in the gate-level runs on the final netlist | met |
-| completions and tokens | 2 per cycle (DR-1) | 2.000 and 2.000 | met |
-| bank read, request to dispatch register | at most 6 cycles, equal for every bank | 6 for all 16 start banks, bench and final netlist | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (function-c: 99.5% lines, 98.3% branches, 29 of 30, 19 of 20) | met |
-| gate-level bench | every run on both netlists | gatesim 24 of 24 | met |
-| netlist equal to RTL and synthesis | proved | rtl 7 of 7 (8 of 96,636 compare points rest on 20,000 random cycles), equiv 6 of 6 | met |
-| crossings | every crossing listed and proved | 7 of 7 | met |
-| cell count | about 50,000 | 154,297 synthesized (140,006 without buffers), 150,975 placed | missed, in `signoff/pending` |
-| outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | met |
-| placed setup slack (trial target) | no worse than -47 ps at SS | +1.0 ps in run sel-1 at `d4af580`, with the bank slices' registered selects (head-1 at `3a89b48`: -7.3 ps; full-c: -101.7 ps) | met at placement; no full run at that commit |
-| port registers after the tree | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database (244 of 784 over at SS) | missed on the final database |
-| clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | missed |
-| SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | missed, inputs covered by hold buffers |
-| hold buffers | a few thousand | 5,681 functional and 1,445 shift | missed (7,126) |
-| global-route overflow | none | 0 on every layer | met |
-| setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | missed, in `signoff/pending` |
-| hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | missed, in `signoff/pending` |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | 39 slew misses at SS (worst 370 ps), no capacitance miss, every port buffered | slew missed, port buffers met |
-| LVS, IR drop, power | clean, at most 3% | LVS 7 of 7, IR 2 of 2, power 4 of 4 | met |
-| ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | run, not closed |
-| detailed route, DRC | clean | routing 5 of 6: one M4 spacing marker beside coalescer SRAM 1 at (601.1, 117.9) um; drc 3 of 3 | routing missed, DRC met |
+| target | specification | full-c (release 1.0) | eco-h (`d072530`) | state |
+|---|---|---|---|---|
+| sustained ingress and dispatch rate | 2 rays per cycle | 2.000 and 2.000 in the bench and in the gate-level runs on the final netlist | 2 and 2 (bench and gatesim 24 of 24 on the final netlist) | met |
+| completions and tokens | 2 per cycle (DR-1) | 2.000 and 2.000 | 2 and 2 | met |
+| bank read, request to dispatch register | at most 6 cycles, equal for every bank | 6 for all 16 start banks, bench and final netlist | 6, spread 0 | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (function-c: 99.5% lines, 98.3% branches, 29 of 30, 19 of 20) | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (the same two survivors) | met |
+| gate-level bench | every run on both netlists | gatesim 24 of 24 | gatesim 24 of 24 | met |
+| netlist equal to RTL and synthesis | proved | rtl 7 of 7 (8 of 96,636 compare points rest on 20,000 random cycles), equiv 6 of 6 | rtl 7 of 7 (8 of 97,758 on random cycles), equiv 6 of 6 | met |
+| crossings | every crossing listed and proved | 7 of 7 | 7 of 7 | met |
+| cell count | about 50,000 | 154,297 synthesized (140,006 without buffers), 150,975 placed | 157,294 synthesized (sel-1) | missed, in `signoff/pending` |
+| outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | 636 x 162 um | met |
+| placed setup slack (trial target) | no worse than -47 ps at SS | -101.7 ps | +1.0 ps (sel-1, the placement that eco-h carries) | met at `d4af580` |
+| port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 40.2 / 28.6 ps at the tree (comb-1); 68.5 ps at SS, 63.9 at TT, 60.6 at FF on the final database (49, 47 and 16 of 788 over) | missed on the final database |
+| clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | 72.6 ps, 4 of 31,540 pins over | missed |
+| SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | 60.2 to 89.2 ps at the tree (comb-1) | met at the tree |
+| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 8,855 up to global route (comb-1) and 2,827 in the ECO stage | missed |
+| global-route overflow | none | 0 on every layer | 0 (comb-1) | met |
+| setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | -98.3 ps at SS (143 of 65,897 endpoints, TNS -4.8 ns) | missed, in `signoff/pending` |
+| hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | -27.8 ps at SS, -39.5 at TT, -50.7 at FF (257, 109 and 354 endpoints) | missed, in `signoff/pending` |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | 39 slew misses at SS (worst 370 ps), no capacitance miss, every port buffered | 185 slew misses at SS (worst 554 ps), 68 at TT, 58 at FF; no capacitance miss | slew missed |
+| LVS, IR drop, power | clean, at most 3% | LVS 7 of 7, IR 2 of 2, power 4 of 4 | LVS 6 of 7 (one short between VDD and a signal net at the ingress pins), IR 2 of 2, power 4 of 4 | LVS missed in eco-h |
+| ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | setup -73.7 to -98.3 ps at SS, hold -27.5 / -15.0 to -27.8 / -50.7 ps; 9 router markers | run, not closed |
+| detailed route, DRC | clean | routing 5 of 6: one M4 spacing marker beside coalescer SRAM 1 at (601.1, 117.9) um; drc 3 of 3 | routing 4 of 9: 9 M3 markers against the VDD and VSS rails at the ingress pins (x 315 to 332 um, y 149 to 154 um), one of them a short; drc 3 of 3 | routing missed, DRC met |
 
-The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --record --out build/signoff/full` in run full-c; `make final_checks` then ran the project's own checks on the final layout.
+The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in run full-c); `make final_checks` then ran the project's own checks on the final layout (FINAL_CHECKS_PLACEHOLDER in eco-h).
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_protocol.rst`), the design review table (`doc/design_review.rst`), the Murphi models of the completion protocol, the RTL at `N_BINS` = 16 with its registered core reset copies, the testbench with its reference model, both mode SDCs, synthesis with every register named after the RTL, floorplan and power grid, scan insertion and relinking in tree order, placement with the synthesis buffers removed and a buffer at each port, the clock tree with gates at their registers, hold repair in both modes, the scan-enable tree repaired in every repair, global routing without overflow, detailed routing, the ECO stage that routes the block again, fill, GDS and the hand-off views, with the integration notes (`doc/integration.rst`).
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure (eco-h's figures unless another run is named):
 
-- Setup at SS (-89.8 ps in full-c, -124.7 ps in eco-f): eco-f's misses were the crossings lengthened by shift-mode hold buffers, the bank slices' entry and write-data selects and far scan links, each fixed since and judged up to global route in comb-1 (-67.8 ps at SS), and to -73.7 ps on 124 endpoints once routed and extracted, not taken through the ECO stage or sign-off. What comb-1 still misses is the ingress port register's fanout, the port 1 write valid into the entry clock-gate enables, the dispatch queue head and `tex_ready` into the coalescer's clock-gate enables. The resizer buffers the ingress fanout as a chain (a rebuffer of that net took its path from -101.7 to +45.9 ps at placement in a probe, `runs/full-c.rst`).
-- Hold after the ECO's route of the whole block (-22.4 ps at SS, -17.5 ps at FF): the repair met hold on estimates, and the new route moved wires that it never saw; a second ECO round was not run.
-- Port-register skew on full-c's final database (99 ps at SS; met at every corner in eco-f, after release 1.0) and clock-pin slew at TT (157 ps at 98 pins; eco-f 140.5 ps at 138); the SRAM clock lead at FF and the hold-buffer count.
-- 39 slew misses at SS on data pins.
+- Setup at SS: -98.3 ps on 143 endpoints (TNS -4.8 ns) in eco-h, after -73.7 ps (124 endpoints) on comb-1's routed database before the ECO stage; full-c -89.8 ps, eco-f -124.7 ps. Eco-h's worst paths are a bank slice's read valid into the dispatch records (`g_bank[0].u_slice.r3_valid` to `u_dispatch.even_record[87]`, -98.3 ps) and the dispatch queue head into the dispatch output register (`u_dispatch.queue_head[0]` to `u_dispatch.r6_data[243]`, -95.6 ps). Comb-1's routed misses also named the ingress port register's fanout into the numbering's count lookup, the port 1 write valid into the entry clock-gate enables and `tex_ready` into the coalescer's clock-gate enables.
+- Hold: -27.8 ps at SS (SRAM read data into the bank slices' capture registers), -39.5 ps at TT and -50.7 ps at FF (the numbering queue's entries into its output records). The ECO's repair met hold on estimates, and its route of the whole block from a new global route moved the clock wires under it.
+- Port-register skew on the final database (68.5 ps at SS, 63.9 at TT, 60.6 at FF against 47.15 ps; met at every corner in eco-f) and clock-pin slew at TT (72.6 ps at 4 pins against 60 ps; eco-f 140.5 ps at 138); the hold-buffer count.
+- Slew: 185 misses at SS (worst 554 ps), 68 at TT and 58 at FF, on data pins.
+- Routing and LVS in eco-h: 9 M3 markers (spacing and end-of-line against the supply rails, and one short between VDD and `net13747`), and the short between VDD and a signal net that LVS reports, all at the ingress pins (x 315 to 332 um, y 149 to 154 um), where the hold buffers of the ingress port registers crowd.
 - The cell count, about three times the planned 50,000.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
+- A full `make signoff` from an empty `build/` at a commit after release 1.0 has not been run. Its stages add up to about eight hours at 8 threads (global route about two hours, most of it a one-thread hold repair; the ECO stage about two), longer than a working session.
 
 ## Changes after release 1.0
 
-The tables above stay those of full-c. Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`); no full `make signoff` has run at a commit after `3b2fe76`.
+Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`, `runs/eco-g.rst`, `runs/eco-h.rst`, `runs/eco-i.rst`); no full `make signoff` from an empty `build/` has run at a commit after `3b2fe76`.
 
 - Floorplan (`6736cfc`): the two coalescer SRAMs stand 0.96 um apart. Abutted, the upper one's lowest pin lay 48 nm from the lower one's M4 obstruction, where full-b, full-c and route-d each left the router's one marker. Run route-e routed fp-1's placement with the gap and left no marker (`route markers: 0`). Its ECO stage (eco-f), which routes the whole block again, left one M2 marker at bank 7's SRAM, where full-b had one.
 - Thread counts (`2d867b6`): placement is pinned at 4 threads, since it took as long at 8 (route-d) as at 4 (fp-1); the clock tree, routing and the ECO stage stay at 8.
@@ -69,6 +75,8 @@ The tables above stay those of full-c. Figures in this section name their runs (
 - Bank slices (`d4af580`): register W carries the bank hits decoded, four copies of the port 0 hit for each bank, and each quarter of an entry, and of the SRAM write data, takes its select from a registered one-hot copy (instances of `rtc_select_copy`, 336, counted in synthesis). Placed setup at SS went from -7.3 to +1.0 ps (sel-1) for 2,984 more cells (157,294 synthesized). Bench, coverage, mutants (the same two survivors), the four-state check and the gate-level runs on the synthesized and placed netlists (comb-1) passed.
 - Clock gates (`90acb05`, `6f16bd2`, `bfe5d1c`): a gate that drives more than 40 registers is cloned (513 gates instead of 147), the gate balance runs up to six passes, and the global-route stage balances the gates again on its routed estimates. On head-1's netlist (tree-h) setup after global route went from -147.1 to -70.4 ps at SS, for 3,116 hold buffers in the global-route repair instead of 215.
 - Run comb-1 (`make route THREADS=8` at `215c1bd`, all of the above, from sel-1's placement): setup -48.4 ps at SS after the tree, -67.8 ps (TNS -1.6 ns) after global route with hold met at SS and FF, +111.0 ps at FF, no overflow, the SRAM clock lead at FF inside its window (60.2 to 89.2 ps), and 8,855 hold buffers in all. The misses left after global route are `tex_ready` into the coalescer's clock-gate enables and the ingress port register's fanout into the numbering's count lookup. Its detailed route left no marker, and timed on extracted wires before any ECO (as the ECO stage times its first extraction) it gives -73.7 ps at SS on 124 endpoints (TNS -3.3 ns) against route-e's -92.8 ps on 1,141 (TNS -29.5 ns), and hold -27.5 ps at SS and -15.0 ps at FF against -42.4 and -25.9 ps. The ECO stage and the sign-off run were not run on it.
+- ECO stage route modes (`d2490d2`, `613e1b0`, `543090f`): `ECO_ROUTE` chooses how the repairs are routed. `full` (the default, as before) destroys every signal wire and routes the block again from a new global route; `changed` routes only the changed nets, globally and in detail; `guides` routes the changed nets globally, keeps every other net's global route of the routed stage, and routes the whole block in detail again along them. The incremental global route now opens before the port-register balance, and the setup repair removes no buffer while it is open. On comb-1's routed database: `changed` (eco-g, at `d072530` as `ECO_FULL_REROUTE=0`) ended its route with 902 markers at the ingress pins and 24 unrouted nets of the port-register balance, and its setup repair stopped on GRT-0703 at the first move; `full` (eco-h) went from -69.6 ps with hold met on estimates to -98.3 ps, hold -50.7 ps at FF and 9 markers once routed; `guides` (eco-i) ran its repairs to the end without GRT-0703 and routed the changed nets globally in 24 minutes, and was stopped for memory in its detailed route, so its routed result is not known.
+- Run eco-h, the sign-off of the design at `d072530` from comb-1's routed database: above, under "Latest sign-off: run eco-h".
 
 ## Running
 
@@ -93,4 +101,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 | `make signoff` | everything to GDS and the views, the full `signoff` run, and the own checks on the final layout (`make final_checks`) |
 | `make ci` | all that CI runs |
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 29 minutes (1,712 s) on this machine at commit `ffdd261` (with the bank slices' selects of `d4af580` and the select-copy bad input), while a global route of 8 threads and one of 4 shared the machine, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected). The flow pins its thread counts: placement runs at 4 threads (`PLACE_THREADS`), the clock tree, routing and the ECO stage at 8 (`THREADS`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`). In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 29 minutes (1,712 s) on this machine at commit `ffdd261` (with the bank slices' selects of `d4af580` and the select-copy bad input), while a global route of 8 threads and one of 4 shared the machine, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected). The flow pins its thread counts: placement runs at 4 threads (`PLACE_THREADS`), the clock tree, routing and the ECO stage at 8 (`THREADS`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`). In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75. In comb-1 and eco-h at 8 threads, the clock-tree stages took 27 minutes, global routing 130 (its hold repair of 2,256 buffers runs on one thread), detailed routing 66 (peak 27 GB), the ECO stage about 125 without its wait for memory (peak 34 GB), and the sign-off run 83 minutes. `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `full` is the default.
