@@ -363,7 +363,10 @@ what entered it.
 
 The clock tree stage links the chains again in tree order and rewrites the chain list
 (``reports/scan_chains.txt``), which gives each chain's length, parity and end flip-flops.
-Take the final figures from that list.
+Take the final figures from that list. In run eco-h, of the design at ``d072530`` with
+31,540 scan flip-flops, chains 0 to 9 hold 2,247 flip-flops (odd), chains 10 to 13 hold
+2,246 (even) and chains 14 and 15 hold 43 (odd), and the shift simulation on its final
+netlist passed on all 16.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and pulse
 ``core_clk`` and ``fab_clk`` together at 100 MHz. ``scan_en`` is also the test enable of

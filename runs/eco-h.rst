@@ -140,3 +140,17 @@ window at every corner (eco-f had none), 185 slew misses against 96, and an LVS 
 Each loss comes from the ECO stage's route of the whole block from a new global route
 (above); comb-1's routed database before the stage was better on each of them except the
 port registers at SS (59.9 ps).
+
+The own checks on the final layout (``make final_checks``) then passed::
+
+  vt_share: SLVT 2.11% of 178117 standard cells, limit 32%: PASS
+  check_abstract: PASS, 5 nets routed to the block's pins and across it without violations
+  check_floorplan: 22 passed, 0 failed
+  check_chains: 24 passed, 0 failed
+  SCAN SHIFT PASS: 16 chains
+  XCHECK PASS
+
+.. image:: eco-h-routed.png
+
+The routed picture of eco-h's final database (``scripts/layout_png.py`` in route mode on
+``final.def``, run by hand as ``make pictures`` draws it).

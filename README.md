@@ -8,7 +8,7 @@ The routed layout of run eco-h, the latest sign-off run of the design (macros la
 
 ## Release 1.0
 
-Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"), and no full run has been made with all of them. The release note is `doc/release.rst`.
+Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); no run from an empty `build/` has been made with all of them, and run eco-h judged them from comb-1's routed database (below). The release note is `doc/release.rst`.
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
@@ -44,7 +44,7 @@ The column full-c is release 1.0 (`3b2fe76`); the column eco-h is the latest sig
 | ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | setup -73.7 to -98.3 ps at SS, hold -27.5 / -15.0 to -27.8 / -50.7 ps; 9 router markers | run, not closed |
 | detailed route, DRC | clean | routing 5 of 6: one M4 spacing marker beside coalescer SRAM 1 at (601.1, 117.9) um; drc 3 of 3 | routing 4 of 9: 9 M3 markers against the VDD and VSS rails at the ingress pins (x 315 to 332 um, y 149 to 154 um), one of them a short; drc 3 of 3 | routing missed, DRC met |
 
-The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in run full-c); `make final_checks` then ran the project's own checks on the final layout (FINAL_CHECKS_PLACEHOLDER in eco-h).
+The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in run full-c); `make final_checks` then ran the project's own checks on the final layout (in eco-h all passed: SLVT 2.11% of 178,117 cells, the abstract check, the floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the final netlist, and the four-state check).
 
 ## What is closed and what is open
 
