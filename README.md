@@ -14,7 +14,7 @@ The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_c
 
 ## Latest sign-off: run eco-h
 
-The design with every change after release 1.0 was judged once, in run eco-h: `make signoff THREADS=8` at `d072530` in a copy of run comb-1's build, whose stamps held up to the detailed route, so the run began at the ECO stage (`runs/comb-1.rst`, `runs/eco-h.rst`). It was not a run from an empty `build/`: the stages up to the detailed route are comb-1's at `215c1bd`, and the commits between `215c1bd` and `d072530` change no input of those stages. Its sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 23 passed; failed: lvs, record; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults`; `record` failed because its figures differ from release 1.0's recorded ones (hold, wire length, power, timed and excepted endpoints, exceptions). The ECO stage's route of the whole block from a new global route undid what its repairs had met on estimates (setup -69.6 ps, hold met, port registers within 35.4 ps): comb-1's routed database, before any ECO, timed at -73.7 ps at SS with hold -27.5 ps at SS and -15.0 ps at FF. The design is **not signed off**.
+The design with every change after release 1.0 was judged once, in run eco-h: `make signoff THREADS=8` at `d072530` in a copy of run comb-1's build, whose stamps held up to the detailed route, so the run began at the ECO stage (`runs/comb-1.rst`, `runs/eco-h.rst`). It was not a run from an empty `build/`: the stages up to the detailed route are comb-1's at `215c1bd`, and their stamps, which hash the content of every input, held at `d072530`. Its sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 23 passed; failed: lvs, record; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults`; `record` failed because its figures differ from release 1.0's recorded ones (hold, wire length, power, timed and excepted endpoints, exceptions). The ECO stage's route of the whole block from a new global route undid what its repairs had met on estimates (setup -69.6 ps, hold met, port registers within 35.4 ps): comb-1's routed database, before any ECO, timed at -73.7 ps at SS with hold -27.5 ps at SS and -15.0 ps at FF. The design is **not signed off**.
 
 ## Targets against results
 
