@@ -30,6 +30,7 @@ global_route -start_incremental
 # floating-point exception (pointOffMacro) until a detailed_placement has set up its grid.
 set clock_gate_prefix groute_gate
 set clock_gate_timing {estimate_parasitics -global_routing}
+set clock_gate_keep_macro_capture 1
 detailed_placement
 balance_clock_gates
 progress "clock gates balanced"

@@ -47,6 +47,14 @@ set clock_gate_prefix gate
 set clock_gate_timing {estimate_parasitics -placement}
 set clock_gate_legalize detailed_placement
 
+# A gate whose registers capture an SRAM's read data alone stays as the tree left it when
+# clock_gate_keep_macro_capture is set, as the global-route stage sets it. The SRAM clock
+# leads those registers by design, and the global-route balance of comb-1 delayed their
+# gates further: 1,074 of its 2,256 hold buffers went to the bank slices' capture
+# registers (r3_data), and its hold repair, which reroutes each buffer on one thread,
+# made the stage twice as long as head-1's.
+set clock_gate_keep_macro_capture 0
+
 # Port registers
 # Sign-off holds every register on a port path within 5% of the period (47 ps) of the
 # mean arrival of all registers, at every corner. The tree stage aims at 30 ps at SS, so
@@ -446,6 +454,10 @@ proc clock_gate_register {gate} {
         continue
       }
       set inst [$iterm getInst]
+      # The tree builder's dummy loads (clkload*) balance a net and clock no register.
+      if {[string match clkload* [$inst getName]]} {
+        continue
+      }
       if {![regexp {^BUF} [[$inst getMaster] getName]]} {
         return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
@@ -459,19 +471,48 @@ proc clock_gate_register {gate} {
   return {}
 }
 
+# Return 1 if a register's data input comes from macro outputs alone
+proc captures_macro {register} {
+  set starts 0
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    if {[get_property $pin is_clock] || [get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[$start is_top_level_port]} {
+        return 0
+      }
+      if {![[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]} {
+        return 0
+      }
+      incr starts
+    }
+  }
+  return [expr {$starts > 0}]
+}
+
 # Delay each clock gate whose registers arrive more than clock_gate_window ahead of the
 # mean arrival of all registers of their clock at SS
 proc balance_clock_gates {} {
   global clock_gate_window clock_gate_passes port_register_buffer
-  global clock_gate_prefix clock_gate_timing clock_gate_legalize
+  global clock_gate_prefix clock_gate_timing clock_gate_legalize clock_gate_keep_macro_capture
   set gates {}
+  set kept 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set pin [clock_gate_register $inst]
-      if {$pin ne ""} {
-        lappend gates [list $inst $pin]
+      if {$pin eq ""} {
+        continue
       }
+      if {$clock_gate_keep_macro_capture && [captures_macro [$pin instance]]} {
+        incr kept
+        continue
+      }
+      lappend gates [list $inst $pin]
     }
+  }
+  if {$clock_gate_keep_macro_capture} {
+    puts "clock gates: $kept gates of SRAM capture registers kept as they are"
   }
   set delayed 0
   for {set pass 1} {$pass <= $clock_gate_passes} {incr pass} {
