@@ -705,3 +705,15 @@ placed, macros aside.
      -
      -
      -
+   * - grbal-2
+     - ``3c5d6ab`` (branch ``grbal``), ``make -o build/rtc_collector/3_cts.odb groute THREADS=4`` from comb-1's tree
+     - global route
+     - -68.1
+     - -2.1
+     - +4.5 SS, +9.4 FF after 1,789 hold buffers (comb-1 2,256)
+     - 0
+     - not routed
+     -
+     -
+     -
+     -
