@@ -44,6 +44,13 @@ cp -r rtl "$build/rtl"
 sed -i "s/      r6_valid <= 1'b0;/      r6_valid <= r6_valid;/" "$build/rtl/rtc_dispatch.sv"
 expect_failure xcheck "XCHECK FAIL" scripts/xcheck.sh "$build/rtl" "$build/xcheck"
 
+# Check the RTL comparison on a dispatch whose output register free condition is inverted
+rm -rf "$build/rtl_equiv"
+cp -r rtl "$build/rtl_equiv"
+sed -i 's/assign r6_free = !r6_valid/assign r6_free = r6_valid/' "$build/rtl_equiv/rtc_dispatch.sv"
+expect_failure rtl_equiv "FAIL rtc_dispatch: outputs differ" env EQUIV_MODULES=rtc_dispatch \
+  scripts/rtl_equiv.sh rtl "$build/rtl_equiv" "$build/rtl_equiv_work"
+
 # Check the floorplan check on a database with one bank turned
 GOOD_ODB=build/rtc_collector/2_2_global.odb BAD_ODB=$build/rotated.odb \
   openroad -no_splash -exit tests/cases/rotate_bank.tcl > "$build/rotate.log" 2>&1

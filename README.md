@@ -101,4 +101,6 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 | `make signoff` | everything to GDS and the views, the full `signoff` run, and the own checks on the final layout (`make final_checks`) |
 | `make ci` | all that CI runs |
 
+`scripts/rtl_equiv.sh REFERENCE_RTL REVISED_RTL` compares `rtc_numbering` (at `N_BINS`, 16 by default), `rtc_bank_slice` (at every `BANK` from 0 to 15), `rtc_dispatch` and `rtc_env_coalescer` between two RTL folders. You can take either folder from a commit with `git archive`. Each module is proven in an SBY miter by k-induction, or where induction does not close, checked from reset to a bounded depth that the result line gives. The ports must match by name and width, and every output must be equal from the first reset edge on, with `scan_en` low. Registers of the same name are paired, clock gates become clock enables on both sides, and the memory wrappers are black boxes whose read data both versions share. Undefined bits read as 0 in both versions, as in synthesis. `EQUIV_MODULES` limits the run to some of the four modules. Anything not proven, including a missing tool or a time-out, fails the run.
+
 `build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 29 minutes (1,712 s) on this machine at commit `ffdd261` (with the bank slices' selects of `d4af580` and the select-copy bad input), while a global route of 8 threads and one of 4 shared the machine, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected). The flow pins its thread counts: placement runs at 4 threads (`PLACE_THREADS`), the clock tree, routing and the ECO stage at 8 (`THREADS`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`). In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75. In comb-1 and eco-h at 8 threads, the clock-tree stages took 27 minutes, global routing 130 (its hold repair of 2,256 buffers runs on one thread), detailed routing 66 (peak 27 GB), the ECO stage about 125 without its wait for memory (peak 34 GB), and the sign-off run 83 minutes. `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `full` is the default.
