@@ -717,3 +717,27 @@ placed, macros aside.
      -
      -
      -
+   * - copies-1
+     - ``7704ae9`` (branch ``setup-rtl`` with ``grbal``), ``make place``, ``make groute THREADS=4``
+     - tree; global route left running beside other runs
+     - placed -73.6; after the tree's repair -139.7; after the recheck -94.3
+     - -30.4; -47.9; -31.9
+     - +9.1 SS, +10.0 FF after 4,727 and 88 hold buffers
+     - not read
+     - not routed
+     - 158,045 synthesized, 155,137 placed
+     - 48,653 placed
+     - 0.7% placed
+     - 49% placed
+   * - eco-j
+     - ``37d2c3c``, ``ECO_ROUTE=guides make signoff THREADS=8`` in a copy of comb-1's build
+     - ECO stage; stopped by hand in the views, before the sign-off run
+     - -69.6 on estimates after the repairs; -2,735.9 extracted with the route's shorts
+     - -1.0; -46.0
+     - +10.0 on estimates after 2,825 hold buffers; -141.1 FF extracted
+     - not read
+     - 834 router markers (178 shorts), all under the ingress pins
+     -
+     -
+     -
+     -
