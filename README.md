@@ -63,7 +63,7 @@ Open, each in `signoff/pending` with its figure (eco-h's figures unless another 
 
 ## Changes after release 1.0
 
-Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`, `runs/eco-g.rst`, `runs/eco-h.rst`, `runs/eco-i.rst`); no full `make signoff` from an empty `build/` has run at a commit after `3b2fe76`.
+Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`, `runs/eco-g.rst`, `runs/eco-h.rst`, `runs/eco-i.rst`, `runs/eco-j.rst`, `runs/grbal-2.rst`); no full `make signoff` from an empty `build/` has run at a commit after `3b2fe76`.
 
 - Floorplan (`6736cfc`): the two coalescer SRAMs stand 0.96 um apart. Abutted, the upper one's lowest pin lay 48 nm from the lower one's M4 obstruction, where full-b, full-c and route-d each left the router's one marker. Run route-e routed fp-1's placement with the gap and left no marker (`route markers: 0`). Its ECO stage (eco-f), which routes the whole block again, left one M2 marker at bank 7's SRAM, where full-b had one.
 - Thread counts (`2d867b6`): placement is pinned at 4 threads, since it took as long at 8 (route-d) as at 4 (fp-1); the clock tree, routing and the ECO stage stay at 8.
@@ -77,10 +77,12 @@ Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`,
 - Run comb-1 (`make route THREADS=8` at `215c1bd`, all of the above, from sel-1's placement): setup -48.4 ps at SS after the tree, -67.8 ps (TNS -1.6 ns) after global route with hold met at SS and FF, +111.0 ps at FF, no overflow, the SRAM clock lead at FF inside its window (60.2 to 89.2 ps), and 8,855 hold buffers in all. The misses left after global route are `tex_ready` into the coalescer's clock-gate enables and the ingress port register's fanout into the numbering's count lookup. Its detailed route left no marker, and timed on extracted wires before any ECO (as the ECO stage times its first extraction) it gives -73.7 ps at SS on 124 endpoints (TNS -3.3 ns) against route-e's -92.8 ps on 1,141 (TNS -29.5 ns), and hold -27.5 ps at SS and -15.0 ps at FF against -42.4 and -25.9 ps. The ECO stage and the sign-off run were not run on it.
 - ECO stage route modes (`d2490d2`, `613e1b0`, `543090f`): `ECO_ROUTE` chooses how the repairs are routed. `full` (the default, as before) destroys every signal wire and routes the block again from a new global route; `changed` routes only the changed nets, globally and in detail; `guides` routes the changed nets globally, keeps every other net's global route of the routed stage, and routes the whole block in detail again along them. The incremental global route now opens before the port-register balance, and the setup repair removes no buffer while it is open. On comb-1's routed database: `changed` (eco-g, at `d072530` as `ECO_FULL_REROUTE=0`) ended its route with 902 markers at the ingress pins and 24 unrouted nets of the port-register balance, and its setup repair stopped on GRT-0703 at the first move; `full` (eco-h) went from -69.6 ps with hold met on estimates to -98.3 ps, hold -50.7 ps at FF and 9 markers once routed; `guides` (eco-i) ran its repairs to the end without GRT-0703 and routed the changed nets globally in 24 minutes, and was stopped for memory in its detailed route, so its routed result is not known.
 - Run eco-h, the sign-off of the design at `d072530` from comb-1's routed database: above, under "Latest sign-off: run eco-h".
+- Run eco-j (`37d2c3c`, `ECO_ROUTE=guides`, alone on the machine, from comb-1's routed database): the repairs gave eco-h's figures on estimates, and the detailed route along the kept guides ended its twelve passes with 834 markers (178 shorts), every one under the ingress pins (x 300 to 360 um, y 140 to 160 um), so it was stopped before its sign-off run (`runs/eco-j.rst`). That window of 60 by 27 um held 2,938 hold buffers after comb-1's route, nearly all on the ingress inputs in strings of about eight BUFx2, and the ECO stage put 1,550 of its 2,825 hold buffers there. `full` stays the default.
+- Global-route gate balance (`3c5d6ab`, merged as `aecc0f1`): the balance after global route leaves alone the 64 gates whose registers capture SRAM read data alone, and a gate's register is looked up past the tree's dummy loads. From comb-1's tree (grbal-2, 4 threads) the stage put in 1,789 hold buffers instead of 2,256 and took 5,134 s instead of 7,802 s at 8 threads, with setup (-68.1 ps) and hold as before (`runs/grbal-2.rst`).
 
 ## Running
 
-Required tools: `signoff` (the sign-off command of this machine; only its SIGNOFF PASS signs the design off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, and Rumur (Debian package `rumur`) for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+Required tools: `signoff` (the sign-off command of this machine; only its SIGNOFF PASS signs the design off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, SBY with Yices (for `scripts/rtl_equiv.sh` and its bad input in CI), and Rumur (Debian package `rumur`) for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverage and mutants through `signoff`, synthesis and the flow through global placement and scan stitching, `signoff run --early` on the placed database, the floorplan, scan and chain checks, the SLVT share, the four-state reset check, and each of the project's own checks on a bad input.
 
