@@ -75,6 +75,9 @@ The run is ``make place`` then ``make groute THREADS=4`` at ``7704ae9`` (the bra
    * - setup after global route, before its repair, SS
      - -146.9 ps
      - -183.6 ps (TNS -83.1 ns)
+   * - setup after global route and its repair, SS
+     - -67.8 ps (TNS -1.6 ns), 2,256 hold buffers
+     - -118.9 ps (TNS -48.3 ns), 1,980 hold buffers
 
 The four causes left the worst paths: the dispatch queue head, which led comb-1's global
 placement report, is gone from it, and none of the other three appears among the placed or
@@ -92,5 +95,6 @@ That change is a regression. Branch ``setup-rtl-2`` (run copies-2) replaces it a
 the tracker's enables. The hold buffers of the tree fell by a quarter, from the RTL or from
 the tree's dummy loads that ``grbal`` now passes over; this run does not separate the two.
 
-Neither branch is merged. The global-route stage was left to end on its own beside other
-runs; its figures after repair are below if it ended.
+The global-route stage (5,097 s at 4 threads) ended at -118.9 ps at SS (TNS -48.3 ns) after
+its repair, with hold met (+8.8 ps at SS, +8.2 ps at FF) after 1,980 hold buffers and no
+overflow, against comb-1's -67.8 ps (TNS -1.6 ns). Neither branch is merged.

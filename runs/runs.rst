@@ -719,11 +719,11 @@ placed, macros aside.
      -
    * - copies-1
      - ``7704ae9`` (branch ``setup-rtl`` with ``grbal``), ``make place``, ``make groute THREADS=4``
-     - tree; global route left running beside other runs
-     - placed -73.6; after the tree's repair -139.7; after the recheck -94.3
-     - -30.4; -47.9; -31.9
-     - +9.1 SS, +10.0 FF after 4,727 and 88 hold buffers
-     - not read
+     - global route
+     - placed -73.6; after the tree's repair -139.7; after the recheck -94.3; after global route -118.9
+     - -30.4; -47.9; -31.9; -48.3
+     - +8.8 SS, +8.2 FF after 4,727, 88 and 1,980 hold buffers
+     - 0
      - not routed
      - 158,045 synthesized, 155,137 placed
      - 48,653 placed
