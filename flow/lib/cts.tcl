@@ -108,6 +108,7 @@ report_corner_slack "after setup repair"
 # session of its own, because the port budgets of one mode can't be unset for the next.
 set cells_before [llength [$block getInsts]]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells

@@ -17,7 +17,9 @@ report_corner_slack "shift mode before its hold repair"
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "hold buffers: $hold_buffers inserted in shift mode"
 report_corner_slack "shift mode after its hold repair"

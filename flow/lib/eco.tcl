@@ -189,6 +189,7 @@ proc report_limits {} {
 # The buffers are kept and the stage goes on, so that a capped repair still routes.
 proc repair_hold {} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  unset_dont_use [get_lib_cells $::hold_cells]
   if {[catch {repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::eco_hold_buffer_percent} message]} {
     if {[string match *GRT-0703* $message]} {
       puts "FLOW WARNING: hold repair stopped on GRT-0703; the stage goes on with what it repaired"

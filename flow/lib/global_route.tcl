@@ -36,7 +36,9 @@ balance_clock_gates
 progress "clock gates balanced"
 repair_design_free_test -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns $setup_repair_tns -setup_margin 0
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -12,6 +12,12 @@ set slvt_share_max 0.32
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
+# Hold delay cells
+# The HB delay cells are barred with the other *xp* cells except during hold repair. A BUFx2
+# delays about 12 ps at FF, so the ingress inputs took strings of about eight of them each
+# under the north pins (comb-1: 2,938 hold buffers within 60 x 27 um there).
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Outline
 # The strip is sized for 48% starting utilization, (macro area + cell area) / core area,
 # at a width to height ratio near 4. Macros and placed cells of the frozen RTL take
