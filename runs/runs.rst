@@ -741,3 +741,27 @@ placed, macros aside.
      -
      -
      -
+   * - hb-0
+     - ``aecc0f1`` flow (branch ``grbal``), ``make -o build/rtc_collector/2_place.odb cts THREADS=4`` from comb-1's placement
+     - clock tree
+     - -48.4 after the setup recheck
+     - -1.3
+     - +8.9 SS, +8.4 FF after 7,034 and 76 hold buffers
+     - not routed
+     - not routed
+     -
+     -
+     -
+     -
+   * - hb-1
+     - ``c66290a`` (branch ``holdcells``, merged as ``a1a5c0a``), ``make -o build/rtc_collector/2_place.odb cts``, then ``groute``, ``THREADS=4``, from comb-1's placement
+     - clock tree, then global route
+     - -48.4 after the setup recheck
+     - -1.3
+     - +10.0 SS, +9.1 FF after 3,576 and 55 HB4xp67 hold cells
+     - see record
+     - not routed
+     -
+     -
+     -
+     -

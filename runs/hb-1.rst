@@ -1,0 +1,56 @@
+Run hb-1: HB delay cells for hold repair
+========================================
+
+Eco-j's route failed under the ingress pins, where comb-1 had already put 2,938 hold buffers
+into 60 by 27 um (``runs/eco-j.rst``). Nearly all of them delay the ingress inputs, in
+strings of about eight BUFx2, because the flow's bar on every ``*xp*`` cell also bars the
+kit's HB delay cells. Branch ``holdcells`` (``c66290a``) frees ``HB1xp67`` to ``HB4xp67``
+(LVT) during each hold repair (tree, shift mode, global route and ECO stage) and bars them
+again afterwards.
+
+Both runs below start from comb-1's placement (sel-1's, ``2_place.odb`` kept with ``make -o``)
+at 4 threads, with the main line's tree, which since ``grbal`` passes over the tree's dummy
+loads: hb-0 is ``make -o build/rtc_collector/2_place.odb cts THREADS=4`` on the main line
+without the change (in the ``grbal`` worktree, whose flow files equal the main line's), and
+hb-1 the same at ``c66290a``, followed by ``make groute``. Up to the tree's hold repair the
+two runs are identical (setup -71.4 ps at SS after the setup repair, hold -139.3 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - comb-1 (8 threads)
+     - hb-0
+     - hb-1
+   * - hold buffers in the tree stage, functional mode
+     - 6,431
+     - 7,034
+     - 3,576 (all HB4xp67)
+   * - hold buffers in shift mode
+     - 168
+     - 76
+     - 55
+   * - setup after the tree's hold repair, SS
+     - -75.9 ps
+     - -68.5 ps
+     - -68.5 ps
+   * - setup after the setup recheck, SS
+     - -48.4 ps (TNS -1.3 ns)
+     - -48.4 ps (TNS -1.3 ns)
+     - -48.4 ps (TNS -1.3 ns)
+   * - port registers from the mean, SS / FF
+     - 40.2 / 28.6 ps
+     - 39.9 / 28.8 ps
+     - 41.3 / 30.2 ps
+   * - SRAM clock lead at FF
+     - 60.2 to 89.2 ps
+     - 60.2 to 87.5 ps
+     - 60.2 to 87.9 ps
+   * - cells in the ingress window after the tree (x 300 to 360, y 135 to 162 um)
+     - 5,311, of them 2,689 hold buffers, 687 um2
+     -
+     - 3,624, of them 1,004 hold buffers, 593 um2
+
+The resizer took HB4xp67 for every hold buffer once it was free. The tree's hold buffers
+halved with setup, hold, port-register balance and SRAM clock lead unchanged, and the
+ingress window lost a third of its cells.
