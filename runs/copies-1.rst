@@ -98,3 +98,59 @@ the tree's dummy loads that ``grbal`` now passes over; this run does not separat
 The global-route stage (5,097 s at 4 threads) ended at -118.9 ps at SS (TNS -48.3 ns) after
 its repair, with hold met (+8.8 ps at SS, +8.2 ps at FF) after 1,980 hold buffers and no
 overflow, against comb-1's -67.8 ps (TNS -1.6 ns). Neither branch is merged.
+
+Run copies-2
+------------
+
+Branch ``setup-rtl-2`` (``c32dc45``, with the main line of ``9b34b88`` merged) replaces the
+coalescer change: each skid slot loads the arriving beat whenever one arrives at the tail,
+under a gate enable without ``tex_ready`` and without a load condition (a slot is read only
+while queued, and the assertion ``skid_room`` holds that no beat arrives at a full skid), so
+``tex_ready`` keeps only the pointers, the valid and framing flops and the output register's
+131 data muxes (``c505697``). The tracker's entry gates open under a wider condition known
+early (a checked slot matching a valid entry's row, or the tail entries when slots go to the
+memory), which the assertion that no load happens outside it checks; the D inputs already
+hold an entry that does not load (``73c8f9c``). Bench (16 of 16, at one thread) and the
+four-state check passed. ``scripts/rtl_equiv.sh`` proved the tracker equivalent to
+``37d2c3c`` by k-induction of depth 4 (95 registers paired); for the coalescer it decided
+only a bounded check of 40 cycles from reset, because an unread skid slot no longer pairs
+with the old one; an unbounded proof with five invariants on the skid was run by hand and is
+not committed. Synthesis: 157,119 cells, 143,729 without buffers, 31,740 flip-flops.
+
+``make cts THREADS=4`` from an empty build (placement at its pinned 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - comb-1
+     - copies-1
+     - copies-2
+   * - placed setup, SS
+     - +1.0 ps
+     - -73.6 ps (TNS -30.4 ns)
+     - -105.2 ps (TNS -19.1 ns)
+   * - hold buffers, tree and shift mode
+     - 6,431 and 168
+     - 4,727 and 88
+     - 5,635 and 37
+   * - port registers, farthest from the mean SS / FF
+     - 40.2 / 28.6 ps (789)
+     - 43.1 / 35.8 ps (1,195)
+     - 24.0 / 19.4 ps (925)
+   * - setup after the setup recheck, SS
+     - -48.4 ps (TNS -1.3 ns)
+     - -94.3 ps (TNS -31.9 ns)
+     - -68.5 ps (TNS -9.4 ns)
+
+The placement came out worse again, on paths that neither branch touched: a coalescer reset
+copy into the top-level ``count_batch`` (-105.2 ps), the coalescer's write counts, the
+tracker's head registers and again an ingress input register into ``stage1_bin``; the
+placement repair stopped on the first. After the tree the tracker's gate enables and
+``tex_ready`` into the skid are gone from the misses. The worst paths are now ready inputs
+into registers that the branches made wider: ``disp_ready`` (450 ps of its budget used
+outside) into the 72 one-hot head copies of the dispatch (-68.5 ps), which load the head's
+next value, and ``tex_ready`` into the coalescer's output data (-66.3 ps). Neither branch is
+merged: the next step is to take the ready inputs off those registers (the head copies
+loaded from a registered early copy of the head, the output register under its gate), and
+to find why placements of this netlist vary by some 100 ps at the ingress stage-1 bins.

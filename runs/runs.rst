@@ -765,3 +765,15 @@ placed, macros aside.
      -
      -
      -
+   * - copies-2
+     - ``c32dc45`` (branch ``setup-rtl-2``), ``make cts THREADS=4`` from an empty build
+     - clock tree
+     - placed -105.2; after the setup recheck -68.5
+     - -19.1; -9.4
+     - +10.0 SS, +3.6 FF after 5,635 and 37 hold buffers
+     - not routed
+     - not routed
+     - 157,119 synthesized, 154,286 placed
+     -
+     - 0.6% placed
+     -
