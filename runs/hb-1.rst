@@ -54,3 +54,58 @@ two runs are identical (setup -71.4 ps at SS after the setup repair, hold -139.3
 The resizer took HB4xp67 for every hold buffer once it was free. The tree's hold buffers
 halved with setup, hold, port-register balance and SRAM clock lead unchanged, and the
 ingress window lost a third of its cells.
+
+Global route
+------------
+
+Hb-1 then ran ``make -o build/rtc_collector/2_place.odb groute THREADS=4``::
+
+  timing after global route ss: setup -146.8 ps (tns -16820.8), hold -47.8 ps (tns -713.7)
+  timing after global route ff: setup 81.1 ps (tns 0.0), hold -19.4 ps (tns -208.5)
+  clock gates: 64 gates of SRAM capture registers kept as they are
+  clock gates: 371 early gates delayed
+  [INFO RSZ-0046] Found 810 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 257 hold buffers.
+  timing after global route ss: setup -69.6 ps (tns -1513.2), hold 3.8 ps (tns 0.0)
+  timing after global route ff: setup 109.5 ps (tns 0.0), hold 9.2 ps (tns 0.0)
+  global route overflow: 0
+  global_route: 3367.84 s, 5638980 kB peak
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - comb-1 (8 threads)
+     - grbal-2 (comb-1's tree, 4 threads)
+     - hb-1 (4 threads)
+   * - hold endpoints before the repair, hold buffers inserted
+     - 2,256, 2,256
+     - 1,508, 1,789
+     - 810, 257
+   * - setup after the repair, SS
+     - -67.8 ps (TNS -1.6 ns)
+     - -68.1 ps (TNS -2.1 ns)
+     - -69.6 ps (TNS -1.5 ns)
+   * - hold after the repair, SS / FF
+     - +2.6 / +9.0 ps
+     - +4.5 / +9.4 ps
+     - +3.8 / +9.2 ps
+   * - hold buffers up to global route
+     - 8,855
+     - 
+     - 3,888
+   * - stage time
+     - 7,802 s
+     - 5,134 s
+     - 3,368 s
+   * - cells in the ingress window after global route
+     - 5,564 after the detailed route, 2,938 of them hold buffers
+     -
+     - 3,717, 1,091 of them hold cells
+
+The hold cells up to global route fell from 8,855 to 3,888, inside the few thousand that the
+clock-tree targets set, and the global-route stage took 56 minutes at 4 threads. Setup after
+global route stayed within 2 ps of comb-1's; the worst paths are still ``tex_ready`` into
+the coalescer's skid gate enables (-69.6 ps) and the ingress count read. A detailed route of
+this database was started at 8 threads (``make -o build/rtc_collector/4_groute.odb route``);
+the ECO stage and sign-off were not run on it.
