@@ -92,7 +92,7 @@ Hb-1 then ran ``make -o build/rtc_collector/2_place.odb groute THREADS=4``::
      - +3.8 / +9.2 ps
    * - hold buffers up to global route
      - 8,855
-     - 
+     - 8,388 (with comb-1's tree)
      - 3,888
    * - stage time
      - 7,802 s

@@ -35,7 +35,7 @@ The column full-c is release 1.0 (`3b2fe76`); the column eco-h is the latest sig
 | port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 40.2 / 28.6 ps at the tree (comb-1); 68.5 ps at SS, 63.9 at TT, 60.6 at FF on the final database (49, 47 and 16 of 788 over) | missed on the final database |
 | clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | 72.6 ps, 4 of 31,540 pins over | missed |
 | SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | 60.2 to 89.2 ps at the tree (comb-1) | met at the tree |
-| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 8,855 up to global route (comb-1) and 2,827 in the ECO stage | missed |
+| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 8,855 up to global route (comb-1) and 2,827 in the ECO stage | missed in eco-h; 3,888 up to global route with the HB delay cells (hb-1, not routed) |
 | global-route overflow | none | 0 on every layer | 0 (comb-1) | met |
 | setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | -98.3 ps at SS (143 of 65,897 endpoints, TNS -4.8 ns) | missed, in `signoff/pending` |
 | hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | -27.8 ps at SS, -39.5 at TT, -50.7 at FF (257, 109 and 354 endpoints) | missed, in `signoff/pending` |
@@ -54,16 +54,18 @@ Open, each in `signoff/pending` with its figure (eco-h's figures unless another 
 
 - Setup at SS: -98.3 ps on 143 endpoints (TNS -4.8 ns) in eco-h, after -73.7 ps (124 endpoints) on comb-1's routed database before the ECO stage; full-c -89.8 ps, eco-f -124.7 ps. Eco-h's worst paths are a bank slice's read valid into the dispatch records (`g_bank[0].u_slice.r3_valid` to `u_dispatch.even_record[87]`, -98.3 ps) and the dispatch queue head into the dispatch output register (`u_dispatch.queue_head[0]` to `u_dispatch.r6_data[243]`, -95.6 ps). Comb-1's routed misses also named the ingress port register's fanout into the numbering's count lookup, the port 1 write valid into the entry clock-gate enables and `tex_ready` into the coalescer's clock-gate enables.
 - Hold: -27.8 ps at SS (SRAM read data into the bank slices' capture registers), -39.5 ps at TT and -50.7 ps at FF (the numbering queue's entries into its output records). The ECO's repair met hold on estimates, and its route of the whole block from a new global route moved the clock wires under it.
-- Port-register skew on the final database (68.5 ps at SS, 63.9 at TT, 60.6 at FF against 47.15 ps; met at every corner in eco-f) and clock-pin slew at TT (72.6 ps at 4 pins against 60 ps; eco-f 140.5 ps at 138); the hold-buffer count.
+- Port-register skew on the final database (68.5 ps at SS, 63.9 at TT, 60.6 at FF against 47.15 ps; met at every corner in eco-f) and clock-pin slew at TT (72.6 ps at 4 pins against 60 ps; eco-f 140.5 ps at 138); the hold-buffer count, 3,888 up to global route in hb-1 (`a1a5c0a`'s flow on comb-1's placement), not yet through routing and the ECO stage.
 - Slew: 185 misses at SS (worst 554 ps), 68 at TT and 58 at FF, on data pins.
+- Routing under the ingress pins. The ECO stage's repairs put about half of their hold buffers into 60 by 27 um there, beside the 2,938 of the earlier stages: eco-j's route along the kept guides left 834 markers in that window and eco-g's 902 (`runs/eco-j.rst`). The HB delay cells (`a1a5c0a`) cut the window's hold buffers to 1,091 HB4xp67 after global route (hb-1); no ECO stage has run with them.
 - Routing and LVS in eco-h: 9 M3 markers (spacing and end-of-line against the supply rails, and one short between VDD and `net13747`), and the short between VDD and a signal net that LVS reports, all at the ingress pins (x 315 to 332 um, y 149 to 154 um), where the hold buffers of the ingress port registers crowd.
 - The cell count, about three times the planned 50,000.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
-- A full `make signoff` from an empty `build/` at a commit after release 1.0 has not been run. Its stages add up to about eight hours at 8 threads (global route about two hours, most of it a one-thread hold repair; the ECO stage about two), longer than a working session.
+- A full `make signoff` from an empty `build/` at a commit after release 1.0 has not been run. With comb-1's stage times it added up to about eight hours at 8 threads, longer than a working session; since `a1a5c0a` the global-route stage took 56 minutes at 4 threads (hb-1) instead of 130 at 8, and the ECO stage, about two hours, has not been run with the HB cells.
+- Four RTL changes for the routed setup causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) removed those causes from the misses but gave worse placements (-73.6 and -105.2 ps placed, against +1.0 ps) and new misses on the ready inputs into the widened registers (`disp_ready`, `tex_ready`, -68.5 ps after the tree against comb-1's -48.4 ps); they are not merged (`runs/copies-1.rst`).
 
 ## Changes after release 1.0
 
-Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`, `runs/eco-g.rst`, `runs/eco-h.rst`, `runs/eco-i.rst`, `runs/eco-j.rst`, `runs/grbal-2.rst`); no full `make signoff` from an empty `build/` has run at a commit after `3b2fe76`.
+Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`, `runs/eco-g.rst`, `runs/eco-h.rst`, `runs/eco-i.rst`, `runs/eco-j.rst`, `runs/grbal-2.rst`, `runs/hb-1.rst`, `runs/copies-1.rst`); no full `make signoff` from an empty `build/` has run at a commit after `3b2fe76`.
 
 - Floorplan (`6736cfc`): the two coalescer SRAMs stand 0.96 um apart. Abutted, the upper one's lowest pin lay 48 nm from the lower one's M4 obstruction, where full-b, full-c and route-d each left the router's one marker. Run route-e routed fp-1's placement with the gap and left no marker (`route markers: 0`). Its ECO stage (eco-f), which routes the whole block again, left one M2 marker at bank 7's SRAM, where full-b had one.
 - Thread counts (`2d867b6`): placement is pinned at 4 threads, since it took as long at 8 (route-d) as at 4 (fp-1); the clock tree, routing and the ECO stage stay at 8.
@@ -78,6 +80,8 @@ Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`,
 - ECO stage route modes (`d2490d2`, `613e1b0`, `543090f`): `ECO_ROUTE` chooses how the repairs are routed. `full` (the default, as before) destroys every signal wire and routes the block again from a new global route; `changed` routes only the changed nets, globally and in detail; `guides` routes the changed nets globally, keeps every other net's global route of the routed stage, and routes the whole block in detail again along them. The incremental global route now opens before the port-register balance, and the setup repair removes no buffer while it is open. On comb-1's routed database: `changed` (eco-g, at `d072530` as `ECO_FULL_REROUTE=0`) ended its route with 902 markers at the ingress pins and 24 unrouted nets of the port-register balance, and its setup repair stopped on GRT-0703 at the first move; `full` (eco-h) went from -69.6 ps with hold met on estimates to -98.3 ps, hold -50.7 ps at FF and 9 markers once routed; `guides` (eco-i) ran its repairs to the end without GRT-0703 and routed the changed nets globally in 24 minutes, and was stopped for memory in its detailed route, so its routed result is not known.
 - Run eco-h, the sign-off of the design at `d072530` from comb-1's routed database: above, under "Latest sign-off: run eco-h".
 - Run eco-j (`37d2c3c`, `ECO_ROUTE=guides`, alone on the machine, from comb-1's routed database): the repairs gave eco-h's figures on estimates, and the detailed route along the kept guides ended its twelve passes with 834 markers (178 shorts), every one under the ingress pins (x 300 to 360 um, y 140 to 160 um), so it was stopped before its sign-off run (`runs/eco-j.rst`). That window of 60 by 27 um held 2,938 hold buffers after comb-1's route, nearly all on the ingress inputs in strings of about eight BUFx2, and the ECO stage put 1,550 of its 2,825 hold buffers there. `full` stays the default.
+- Hold delay cells (`c66290a`, merged as `a1a5c0a`): the flow bars every `*xp*` cell, which barred the kit's HB delay cells too, so the ingress inputs took strings of about eight BUFx2. Each hold repair now may use HB1xp67 to HB4xp67 (LVT). From comb-1's placement at 4 threads the tree stage put in 3,576 hold cells instead of 7,034 (hb-0, the same flow without them), shift mode 55 instead of 76, and the global-route stage 257 (grbal-2: 1,789) in 56 minutes, with setup after the recheck (-48.4 ps) and after global route (-69.6 ps) as before (`runs/hb-1.rst`).
+- RTL comparison (`af2aa55`): `scripts/rtl_equiv.sh` proves modules equivalent between two RTL folders in SBY miters (below, under "Running"), with a bad input in CI.
 - Global-route gate balance (`3c5d6ab`, merged as `aecc0f1`): the balance after global route leaves alone the 64 gates whose registers capture SRAM read data alone, and a gate's register is looked up past the tree's dummy loads. From comb-1's tree (grbal-2, 4 threads) the stage put in 1,789 hold buffers instead of 2,256 and took 5,134 s instead of 7,802 s at 8 threads, with setup (-68.1 ps) and hold as before (`runs/grbal-2.rst`).
 
 ## Running
@@ -105,4 +109,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 
 `scripts/rtl_equiv.sh REFERENCE_RTL REVISED_RTL` compares `rtc_numbering` (at `N_BINS`, 16 by default), `rtc_bank_slice` (at every `BANK` from 0 to 15), `rtc_dispatch` and `rtc_env_coalescer` between two RTL folders. You can take either folder from a commit with `git archive`. Each module is proven in an SBY miter by k-induction, or where induction does not close, checked from reset to a bounded depth that the result line gives. The ports must match by name and width, and every output must be equal from the first reset edge on, with `scan_en` low. Registers of the same name are paired, clock gates become clock enables on both sides, and the memory wrappers are black boxes whose read data both versions share. Undefined bits read as 0 in both versions, as in synthesis. `EQUIV_MODULES` limits the run to some of the four modules. Anything not proven, including a missing tool or a time-out, fails the run.
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 29 minutes (1,712 s) on this machine at commit `ffdd261` (with the bank slices' selects of `d4af580` and the select-copy bad input), while a global route of 8 threads and one of 4 shared the machine, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected). The flow pins its thread counts: placement runs at 4 threads (`PLACE_THREADS`), the clock tree, routing and the ECO stage at 8 (`THREADS`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`). In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75. In comb-1 and eco-h at 8 threads, the clock-tree stages took 27 minutes, global routing 130 (its hold repair of 2,256 buffers runs on one thread), detailed routing 66 (peak 27 GB), the ECO stage about 125 without its wait for memory (peak 34 GB), and the sign-off run 83 minutes. `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `full` is the default.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 23 minutes (1,385 s) on this machine at commit `9dec779` (with the RTL comparison's bad input), while a global route of 4 threads shared the machine, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected, the RTL comparison's among them). The flow pins its thread counts: placement runs at 4 threads (`PLACE_THREADS`), the clock tree, routing and the ECO stage at 8 (`THREADS`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`). In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75. In comb-1 and eco-h at 8 threads, the clock-tree stages took 27 minutes, global routing 130 (its hold repair of 2,256 buffers runs on one thread), detailed routing 66 (peak 27 GB), the ECO stage about 125 without its wait for memory (peak 34 GB), and the sign-off run 83 minutes. `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `full` is the default.
