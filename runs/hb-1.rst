@@ -106,6 +106,23 @@ Hb-1 then ran ``make -o build/rtc_collector/2_place.odb groute THREADS=4``::
 The hold cells up to global route fell from 8,855 to 3,888, inside the few thousand that the
 clock-tree targets set, and the global-route stage took 56 minutes at 4 threads. Setup after
 global route stayed within 2 ps of comb-1's; the worst paths are still ``tex_ready`` into
-the coalescer's skid gate enables (-69.6 ps) and the ingress count read. A detailed route of
-this database was started at 8 threads (``make -o build/rtc_collector/4_groute.odb route``);
-the ECO stage and sign-off were not run on it.
+the coalescer's skid gate enables (-69.6 ps) and the ingress count read. 
+Detailed route
+--------------
+
+``make -o build/rtc_collector/4_groute.odb route THREADS=8`` then routed the database::
+
+  [INFO DRT-0199]   Number of violations = 57705.
+  [INFO DRT-0199]   Number of violations = 9197.
+  [INFO DRT-0199]   Number of violations = 5701.
+  [INFO DRT-0199]   Number of violations = 113.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  route markers: 0
+  unrouted nets: 0
+  detail_route: 3231.23 s, 25988384 kB peak
+
+It converged in six passes and 54 minutes (comb-1: nine passes, 66 minutes, 27 GB). The
+routed database was not extracted or timed, and the ECO stage and sign-off were not run on
+it; whether the ECO stage's own hold repair now stays out of the ingress window is not
+known.

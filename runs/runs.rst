@@ -755,12 +755,12 @@ placed, macros aside.
      -
    * - hb-1
      - ``c66290a`` (branch ``holdcells``, merged as ``a1a5c0a``), ``make -o build/rtc_collector/2_place.odb cts``, then ``groute``, ``THREADS=4``, from comb-1's placement
-     - clock tree, then global route
-     - -48.4 after the setup recheck
-     - -1.3
-     - +10.0 SS, +9.1 FF after 3,576 and 55 HB4xp67 hold cells
-     - see record
-     - not routed
+     - clock tree, global route, then ``make -o build/rtc_collector/4_groute.odb route THREADS=8``
+     - -48.4 after the setup recheck; -69.6 after global route
+     - -1.3; -1.5
+     - +3.8 SS, +9.2 FF after 3,576, 55 and 257 HB4xp67 hold cells
+     - 0
+     - 0 router markers, 0 unrouted nets; not extracted
      -
      -
      -

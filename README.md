@@ -35,7 +35,7 @@ The column full-c is release 1.0 (`3b2fe76`); the column eco-h is the latest sig
 | port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 40.2 / 28.6 ps at the tree (comb-1); 68.5 ps at SS, 63.9 at TT, 60.6 at FF on the final database (49, 47 and 16 of 788 over) | missed on the final database |
 | clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | 72.6 ps, 4 of 31,540 pins over | missed |
 | SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | 60.2 to 89.2 ps at the tree (comb-1) | met at the tree |
-| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 8,855 up to global route (comb-1) and 2,827 in the ECO stage | missed in eco-h; 3,888 up to global route with the HB delay cells (hb-1, not routed) |
+| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 8,855 up to global route (comb-1) and 2,827 in the ECO stage | missed in eco-h; 3,888 up to global route with the HB delay cells (hb-1, routed without a marker, ECO stage not run) |
 | global-route overflow | none | 0 on every layer | 0 (comb-1) | met |
 | setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | -98.3 ps at SS (143 of 65,897 endpoints, TNS -4.8 ns) | missed, in `signoff/pending` |
 | hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | -27.8 ps at SS, -39.5 at TT, -50.7 at FF (257, 109 and 354 endpoints) | missed, in `signoff/pending` |
@@ -80,7 +80,7 @@ Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`,
 - ECO stage route modes (`d2490d2`, `613e1b0`, `543090f`): `ECO_ROUTE` chooses how the repairs are routed. `full` (the default, as before) destroys every signal wire and routes the block again from a new global route; `changed` routes only the changed nets, globally and in detail; `guides` routes the changed nets globally, keeps every other net's global route of the routed stage, and routes the whole block in detail again along them. The incremental global route now opens before the port-register balance, and the setup repair removes no buffer while it is open. On comb-1's routed database: `changed` (eco-g, at `d072530` as `ECO_FULL_REROUTE=0`) ended its route with 902 markers at the ingress pins and 24 unrouted nets of the port-register balance, and its setup repair stopped on GRT-0703 at the first move; `full` (eco-h) went from -69.6 ps with hold met on estimates to -98.3 ps, hold -50.7 ps at FF and 9 markers once routed; `guides` (eco-i) ran its repairs to the end without GRT-0703 and routed the changed nets globally in 24 minutes, and was stopped for memory in its detailed route, so its routed result is not known.
 - Run eco-h, the sign-off of the design at `d072530` from comb-1's routed database: above, under "Latest sign-off: run eco-h".
 - Run eco-j (`37d2c3c`, `ECO_ROUTE=guides`, alone on the machine, from comb-1's routed database): the repairs gave eco-h's figures on estimates, and the detailed route along the kept guides ended its twelve passes with 834 markers (178 shorts), every one under the ingress pins (x 300 to 360 um, y 140 to 160 um), so it was stopped before its sign-off run (`runs/eco-j.rst`). That window of 60 by 27 um held 2,938 hold buffers after comb-1's route, nearly all on the ingress inputs in strings of about eight BUFx2, and the ECO stage put 1,550 of its 2,825 hold buffers there. `full` stays the default.
-- Hold delay cells (`c66290a`, merged as `a1a5c0a`): the flow bars every `*xp*` cell, which barred the kit's HB delay cells too, so the ingress inputs took strings of about eight BUFx2. Each hold repair now may use HB1xp67 to HB4xp67 (LVT). From comb-1's placement at 4 threads the tree stage put in 3,576 hold cells instead of 7,034 (hb-0, the same flow without them), shift mode 55 instead of 76, and the global-route stage 257 (grbal-2: 1,789) in 56 minutes, with setup after the recheck (-48.4 ps) and after global route (-69.6 ps) as before (`runs/hb-1.rst`).
+- Hold delay cells (`c66290a`, merged as `a1a5c0a`): the flow bars every `*xp*` cell, which barred the kit's HB delay cells too, so the ingress inputs took strings of about eight BUFx2. Each hold repair now may use HB1xp67 to HB4xp67 (LVT). From comb-1's placement at 4 threads the tree stage put in 3,576 hold cells instead of 7,034 (hb-0, the same flow without them), shift mode 55 instead of 76, and the global-route stage 257 (grbal-2: 1,789) in 56 minutes, with setup after the recheck (-48.4 ps) and after global route (-69.6 ps) as before; its detailed route left no marker after six passes in 54 minutes (`runs/hb-1.rst`). It was not extracted, and no ECO stage or sign-off has run on it.
 - RTL comparison (`af2aa55`): `scripts/rtl_equiv.sh` proves modules equivalent between two RTL folders in SBY miters (below, under "Running"), with a bad input in CI.
 - Global-route gate balance (`3c5d6ab`, merged as `aecc0f1`): the balance after global route leaves alone the 64 gates whose registers capture SRAM read data alone, and a gate's register is looked up past the tree's dummy loads. From comb-1's tree (grbal-2, 4 threads) the stage put in 1,789 hold buffers instead of 2,256 and took 5,134 s instead of 7,802 s at 8 threads, with setup (-68.1 ps) and hold as before (`runs/grbal-2.rst`).
 
