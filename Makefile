@@ -10,9 +10,12 @@ NETLIST ?= build/$(DESIGN)/synth/$(DESIGN).v
 SDC ?= constraints/$(DESIGN).func.sdc
 THREADS ?= 8
 # Placement is pinned at 4 threads: it took as long at 8 (runs route-d and fp-1),
-# and a placement repeats exactly only at a fixed thread count. The clock tree,
-# routing and the ECO stage run at THREADS.
+# and a placement repeats exactly only at a fixed thread count. The clock tree and
+# global route are pinned at 4 as well: the tree took 1,622 s at 8 threads (comb-1)
+# and 1,710 s at 4 (hb-1), and the global route 7,802 s at 8 against 5,134 s at 4
+# (grbal-2). Detailed routing and the ECO stage run at THREADS.
 PLACE_THREADS ?= 4
+TREE_THREADS ?= 4
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
@@ -72,6 +75,8 @@ COMMON := $(FLOW_LIB)/common.tcl $(SETUP)
 
 PLACE_STAGES := $(addprefix $(BUILD)/,1_1_floorplan 1_floorplan 2_1_scan 2_2_global 2_3_stitch 2_place)
 $(PLACE_STAGES:%=%.sha) $(PLACE_STAGES:%=%.odb) $(BUILD)/2_place.def: override THREADS = $(PLACE_THREADS)
+TREE_STAGES := $(addprefix $(BUILD)/,3_1_tree 3_2_shift 3_cts 4_groute)
+$(TREE_STAGES:%=%.sha) $(TREE_STAGES:%=%.odb): override THREADS = $(TREE_THREADS)
 
 $(BUILD)/1_1_floorplan.sha: $(NETLIST) $(SDC) $(COMMON) $(FLOW_LIB)/floorplan.tcl $(DESIGN_DIR)/floorplan.tcl FORCE
 	$(stamp)

@@ -55,10 +55,15 @@ set eco_route_peak_gb 34
 #            so (setup -69.6 ps on estimates, hold met, no GRT-0703) and its global route of
 #            7,892 changed nets in 24 minutes; the kernel stopped its detailed route for
 #            memory, beside another run's sign-off, so its routed result is not known.
+#            Eco-j's ended 12 passes with 834 markers under the ingress pins, where the
+#            hold repair had stacked BUFx2 strings; with the HB delay cells the routed stage
+#            of hb-1 held a third of those cells there and routed without a marker.
+# Guides is the default: it keeps the routed stage's global route and clock wiring, which
+# full rerouting changed (eco-h above).
 # In changed-nets mode a route that stops on DRT-1231 is run again with that net's wire
 # destroyed, at most eco_access_retries times; each retry routes the changed nets from the
 # start, and a moved neighbour can leave more than one pin without access.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "guides"}]
 if {$eco_route ni {full changed guides}} {
   stop_flow "ECO_ROUTE must be full, changed or guides, not $eco_route"
 }
