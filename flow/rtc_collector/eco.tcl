@@ -78,7 +78,14 @@ set eco_access_retries 3
 # registers over the window) and from 64.8 to 28.2 ps at FF, with the new nets estimated.
 # Those figures came after three rounds of moves; the stage now allows five. A leaf buffer whose
 # loads all move is removed (eco-e stopped on it in its route).
-# ECO_PORT_BALANCE=0 leaves the tree's balance as it is.
+# On hb-1's routed database (run eco-k) the balance did not settle: its six passes went
+# from 66.4 ps (83 registers over the window) to 169.4, 106.1, 150.4, 193.4 and 100.3 ps at
+# SS on estimates, and the moves left 672 hold endpoints down to -132.7 ps (against 130
+# down to -17.7 ps before them), whose 834 hold cells took setup from -61.4 ps to -80.6 ps
+# on estimates and -100.8 ps once routed; the port registers ended 100.6 ps from the mean
+# at SS (6 over) and 69.4 ps at FF (6 over), against 66.4 (83 over) and 56.1 ps (7 over)
+# before. The stage therefore leaves the tree's balance as it is by default, and reports
+# the port registers after each extraction. ECO_PORT_BALANCE=1 runs the balance.
 set eco_port_window 47.15
 set port_register_passes 6
-set eco_port_balance [expr {[info exists ::env(ECO_PORT_BALANCE)] ? $::env(ECO_PORT_BALANCE) : 1}]
+set eco_port_balance [expr {[info exists ::env(ECO_PORT_BALANCE)] ? $::env(ECO_PORT_BALANCE) : 0}]
