@@ -777,3 +777,15 @@ placed, macros aside.
      -
      - 0.6% placed
      -
+   * - eco-k
+     - ``da069aa`` (ECO route along the kept guides), ``make -o build/rtc_collector/5_route.odb signoff THREADS=8`` in hb-1's build; layout checks ``signoff run --only routing,drc,lvs,antenna``
+     - ECO stage, fill, GDS, views; sign-off run stopped for memory
+     - -61.4 extracted before the stage; -100.8 after it
+     - -3.5; -4.4
+     - -17.7 SS, -5.0 FF before; +5.0 SS, -4.7 FF after (1,032 hold cells of the stage)
+     - 0
+     - 0 router markers; LVS 7 of 7, DRC 3 of 3
+     -
+     -
+     -
+     - 51% (finish)

@@ -83,6 +83,9 @@ Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`,
 - Hold delay cells (`c66290a`, merged as `a1a5c0a`): the flow bars every `*xp*` cell, which barred the kit's HB delay cells too, so the ingress inputs took strings of about eight BUFx2. Each hold repair now may use HB1xp67 to HB4xp67 (LVT). From comb-1's placement at 4 threads the tree stage put in 3,576 hold cells instead of 7,034 (hb-0, the same flow without them), shift mode 55 instead of 76, and the global-route stage 257 (grbal-2: 1,789) in 56 minutes, with setup after the recheck (-48.4 ps) and after global route (-69.6 ps) as before; its detailed route left no marker after six passes in 54 minutes (`runs/hb-1.rst`). It was not extracted, and no ECO stage or sign-off has run on it.
 - RTL comparison (`af2aa55`): `scripts/rtl_equiv.sh` proves modules equivalent between two RTL folders in SBY miters (below, under "Running"), with a bad input in CI.
 - Global-route gate balance (`3c5d6ab`, merged as `aecc0f1`): the balance after global route leaves alone the 64 gates whose registers capture SRAM read data alone, and a gate's register is looked up past the tree's dummy loads. From comb-1's tree (grbal-2, 4 threads) the stage put in 1,789 hold buffers instead of 2,256 and took 5,134 s instead of 7,802 s at 8 threads, with setup (-68.1 ps) and hold as before (`runs/grbal-2.rst`).
+- Thread counts and ECO route (`da069aa`): the clock tree and the global route are pinned at 4 threads (`TREE_THREADS`) like placement, since the tree took as long at 8 (1,622 s in comb-1, 1,710 s at 4 in hb-1) and the global route longer (7,802 s at 8, 5,134 s at 4 in grbal-2); detailed routing and the ECO stage stay at `THREADS`. The ECO stage's default route is now `guides`, which keeps the routed stage's global route and clock wiring.
+- Run eco-k (`da069aa`, hb-1's routed database, `runs/eco-k.rst`): extracted before any change, hb-1's route timed at -61.4 ps at SS (TNS -3.5 ns) with hold -17.7 ps at SS and -5.0 ps at FF, against comb-1's -73.7, -27.5 and -15.0 ps. The ECO stage's route along the kept guides converged without a marker in eight passes (41 minutes), with 1,512 hold cells in the ingress window. Its port-register balance did not settle (66.4 ps from the mean at SS before it, 100.3 ps after six passes) and left 672 hold endpoints down to -132.7 ps, whose hold cells took setup to -100.8 ps at SS once routed (the numbering's `queue_empty` into its output records, through two HB4xp67 of this stage); hold ended at +5.0 ps at SS and -4.7 ps at FF. The full sign-off run was stopped by the kernel for memory beside the detailed route of run full-d; the layout checks, run alone (`signoff run --only routing,drc,lvs,antenna`), passed LVS 7 of 7 and DRC 3 of 3, and routing failed only on its pending row, which had nothing left under it.
+- ECO port-register balance off by default (`641b2aa`), from eco-k; `ECO_PORT_BALANCE=1` runs it.
 
 ## Running
 
