@@ -16,6 +16,8 @@ The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_c
 
 The design with every change after release 1.0 was judged once, in run eco-h: `make signoff THREADS=8` at `d072530` in a copy of run comb-1's build, whose stamps held up to the detailed route, so the run began at the ECO stage (`runs/comb-1.rst`, `runs/eco-h.rst`). It was not a run from an empty `build/`: the stages up to the detailed route are comb-1's at `215c1bd`, and their stamps, which hash the content of every input, held at `d072530`. Its sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 23 passed; failed: lvs, record; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults`; `record` failed because its figures differ from release 1.0's recorded ones (hold, wire length, power, timed and excepted endpoints, exceptions). The ECO stage's route of the whole block from a new global route undid what its repairs had met on estimates (setup -69.6 ps, hold met, port registers within 35.4 ps): comb-1's routed database, before any ECO, timed at -73.7 ps at SS with hold -27.5 ps at SS and -15.0 ps at FF. The design is **not signed off**.
 
+Run full-d, `make signoff THREADS=8` from an empty `build/` in a new checkout (started at `da069aa`, at `641b2aa` from the ECO stage on and at `fbc2bf4` for the sign-off run, which differ in ECO settings, the pending list and records only), reached the sign-off run with setup -43.5 ps at SS, hold met in both modes at SS and FF, and no router marker, as the ECO stage's own extraction times it (`runs/full-d.rst`); its sign-off run was still running at this commit.
+
 ## Targets against results
 
 The column full-c is release 1.0 (`3b2fe76`); the column eco-h is the latest sign-off run, of the design at `d072530` (above).
@@ -68,7 +70,7 @@ Open, each in `signoff/pending` with its figure (eco-h's figures unless another 
 Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`, `runs/eco-g.rst`, `runs/eco-h.rst`, `runs/eco-i.rst`, `runs/eco-j.rst`, `runs/grbal-2.rst`, `runs/hb-1.rst`, `runs/copies-1.rst`); no full `make signoff` from an empty `build/` has run at a commit after `3b2fe76`.
 
 - Floorplan (`6736cfc`): the two coalescer SRAMs stand 0.96 um apart. Abutted, the upper one's lowest pin lay 48 nm from the lower one's M4 obstruction, where full-b, full-c and route-d each left the router's one marker. Run route-e routed fp-1's placement with the gap and left no marker (`route markers: 0`). Its ECO stage (eco-f), which routes the whole block again, left one M2 marker at bank 7's SRAM, where full-b had one.
-- Thread counts (`2d867b6`): placement is pinned at 4 threads, since it took as long at 8 (route-d) as at 4 (fp-1); the clock tree, routing and the ECO stage stay at 8.
+- Thread counts (`2d867b6`): placement is pinned at 4 threads, since it took as long at 8 (route-d) as at 4 (fp-1); the clock tree, routing and the ECO stage stayed at 8 (until `da069aa`, below).
 - ECO stage (`b3b991e`): the port registers are balanced again on the extracted clock wires before the repairs (five rounds of moves), and a clock buffer left without loads by the balance is removed. Eco-e's route had stopped on such a buffer (DRT-0222); a probe on route-d's database removed exactly that one. On route-e's database (run eco-f) the port registers were 84.8 ps from the mean at SS once extracted (186 of 789 over the 47.15 ps window); after the balance and the route of the whole block they were within 44.4 ps at SS and 30.6 ps at FF, none over, for the first time on a routed database. Setup went from -92.8 to -124.7 ps at SS, hold to -12.7 ps at SS and -21.9 ps at FF, and slew misses from 42 to 106. The worst setup paths are fabric-to-core crossings that the shift-mode hold repair filled with about fifty buffers each, because the shift constraints time the two clocks together, with hold on the crossings, and the core clock arrives about 640 ps after the fabric clock; the fix (no hold check between the clocks in shift mode, where the scan flip-flops capture SI and no chain crosses) was not run. The sign-off run of eco-f (`make signoff THREADS=8` in route-e's build at `b3b991e`) ended `SIGNOFF FAIL rtc_collector (not signed off): 24 passed; failed: record; open: routing, slack, clocks, electrical`: port skew passed at every corner, hold missed at 1, 8 and 175 endpoints at SS, TT and FF (full-c: 84, 18 and 257), setup -124.7 ps, clock slew 140.5 ps at TT, 96 slew misses at SS, and one M2 marker at bank 7's SRAM; `record` failed because its setup slack and wire length differ from full-c's recorded figures (`runs/route-e.rst`). A hold margin of 35 ps was tried in eco-d (67,854 hold buffers, SS setup -178.2 ps, DPL-0036), so the margin stays 10 ps.
 - Synthesis (`9fe9650`) runs on one thread. Full-b, full-c and route-d gave 153,952, 154,297 and 153,997 cells from the same inputs: `splitnets` creates its nets in the order of their memory addresses, which the parser and worker threads changed from run to run. With one thread two runs in one checkout gave identical netlists, but a checkout at another path or environment can still give another netlist (154,127 against 154,247 cells in two folders).
 - Tracker (`f92f225`, `3a89b48`): the issue of a queue entry reads a registered room test (`run_full_q`) and a one-hot copy of the queue head, so the entry clock-gate enables no longer wait on the run-queue sum. Behaviour is unchanged, which two assertions check in every cycle of the testbench. Placed setup at SS went to -16.0 ps (tracker-1) and -7.3 ps (head-1, `make place` at `3a89b48`), from -45.0 ps (fp-1) and -94.5 ps (route-d). After the tree the tracker's enables still missed by about 100 ps (tracker-1, head-1); after global route (head-1, -147.1 ps at SS) none is among the misses, which are led by scan links that the restitch draws across the die to the scan ports and by the texture port's `tex_ready` into the coalescer's clock-gate enables. Head-1 was not routed.
@@ -77,9 +79,9 @@ Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`,
 - Bank slices (`d4af580`): register W carries the bank hits decoded, four copies of the port 0 hit for each bank, and each quarter of an entry, and of the SRAM write data, takes its select from a registered one-hot copy (instances of `rtc_select_copy`, 336, counted in synthesis). Placed setup at SS went from -7.3 to +1.0 ps (sel-1) for 2,984 more cells (157,294 synthesized). Bench, coverage, mutants (the same two survivors), the four-state check and the gate-level runs on the synthesized and placed netlists (comb-1) passed.
 - Clock gates (`90acb05`, `6f16bd2`, `bfe5d1c`): a gate that drives more than 40 registers is cloned (513 gates instead of 147), the gate balance runs up to six passes, and the global-route stage balances the gates again on its routed estimates. On head-1's netlist (tree-h) setup after global route went from -147.1 to -70.4 ps at SS, for 3,116 hold buffers in the global-route repair instead of 215.
 - Run comb-1 (`make route THREADS=8` at `215c1bd`, all of the above, from sel-1's placement): setup -48.4 ps at SS after the tree, -67.8 ps (TNS -1.6 ns) after global route with hold met at SS and FF, +111.0 ps at FF, no overflow, the SRAM clock lead at FF inside its window (60.2 to 89.2 ps), and 8,855 hold buffers in all. The misses left after global route are `tex_ready` into the coalescer's clock-gate enables and the ingress port register's fanout into the numbering's count lookup. Its detailed route left no marker, and timed on extracted wires before any ECO (as the ECO stage times its first extraction) it gives -73.7 ps at SS on 124 endpoints (TNS -3.3 ns) against route-e's -92.8 ps on 1,141 (TNS -29.5 ns), and hold -27.5 ps at SS and -15.0 ps at FF against -42.4 and -25.9 ps. The ECO stage and the sign-off run were not run on it.
-- ECO stage route modes (`d2490d2`, `613e1b0`, `543090f`): `ECO_ROUTE` chooses how the repairs are routed. `full` (the default, as before) destroys every signal wire and routes the block again from a new global route; `changed` routes only the changed nets, globally and in detail; `guides` routes the changed nets globally, keeps every other net's global route of the routed stage, and routes the whole block in detail again along them. The incremental global route now opens before the port-register balance, and the setup repair removes no buffer while it is open. On comb-1's routed database: `changed` (eco-g, at `d072530` as `ECO_FULL_REROUTE=0`) ended its route with 902 markers at the ingress pins and 24 unrouted nets of the port-register balance, and its setup repair stopped on GRT-0703 at the first move; `full` (eco-h) went from -69.6 ps with hold met on estimates to -98.3 ps, hold -50.7 ps at FF and 9 markers once routed; `guides` (eco-i) ran its repairs to the end without GRT-0703 and routed the changed nets globally in 24 minutes, and was stopped for memory in its detailed route, so its routed result is not known.
+- ECO stage route modes (`d2490d2`, `613e1b0`, `543090f`): `ECO_ROUTE` chooses how the repairs are routed. `full` (then the default) destroys every signal wire and routes the block again from a new global route; `changed` routes only the changed nets, globally and in detail; `guides` routes the changed nets globally, keeps every other net's global route of the routed stage, and routes the whole block in detail again along them. The incremental global route now opens before the port-register balance, and the setup repair removes no buffer while it is open. On comb-1's routed database: `changed` (eco-g, at `d072530` as `ECO_FULL_REROUTE=0`) ended its route with 902 markers at the ingress pins and 24 unrouted nets of the port-register balance, and its setup repair stopped on GRT-0703 at the first move; `full` (eco-h) went from -69.6 ps with hold met on estimates to -98.3 ps, hold -50.7 ps at FF and 9 markers once routed; `guides` (eco-i) ran its repairs to the end without GRT-0703 and routed the changed nets globally in 24 minutes, and was stopped for memory in its detailed route, so its routed result is not known.
 - Run eco-h, the sign-off of the design at `d072530` from comb-1's routed database: above, under "Latest sign-off: run eco-h".
-- Run eco-j (`37d2c3c`, `ECO_ROUTE=guides`, alone on the machine, from comb-1's routed database): the repairs gave eco-h's figures on estimates, and the detailed route along the kept guides ended its twelve passes with 834 markers (178 shorts), every one under the ingress pins (x 300 to 360 um, y 140 to 160 um), so it was stopped before its sign-off run (`runs/eco-j.rst`). That window of 60 by 27 um held 2,938 hold buffers after comb-1's route, nearly all on the ingress inputs in strings of about eight BUFx2, and the ECO stage put 1,550 of its 2,825 hold buffers there. `full` stays the default.
+- Run eco-j (`37d2c3c`, `ECO_ROUTE=guides`, alone on the machine, from comb-1's routed database): the repairs gave eco-h's figures on estimates, and the detailed route along the kept guides ended its twelve passes with 834 markers (178 shorts), every one under the ingress pins (x 300 to 360 um, y 140 to 160 um), so it was stopped before its sign-off run (`runs/eco-j.rst`). That window of 60 by 27 um held 2,938 hold buffers after comb-1's route, nearly all on the ingress inputs in strings of about eight BUFx2, and the ECO stage put 1,550 of its 2,825 hold buffers there. `full` stayed the default until `da069aa`.
 - Hold delay cells (`c66290a`, merged as `a1a5c0a`): the flow bars every `*xp*` cell, which barred the kit's HB delay cells too, so the ingress inputs took strings of about eight BUFx2. Each hold repair now may use HB1xp67 to HB4xp67 (LVT). From comb-1's placement at 4 threads the tree stage put in 3,576 hold cells instead of 7,034 (hb-0, the same flow without them), shift mode 55 instead of 76, and the global-route stage 257 (grbal-2: 1,789) in 56 minutes, with setup after the recheck (-48.4 ps) and after global route (-69.6 ps) as before; its detailed route left no marker after six passes in 54 minutes (`runs/hb-1.rst`). It was not extracted, and no ECO stage or sign-off has run on it.
 - RTL comparison (`af2aa55`): `scripts/rtl_equiv.sh` proves modules equivalent between two RTL folders in SBY miters (below, under "Running"), with a bad input in CI.
 - Global-route gate balance (`3c5d6ab`, merged as `aecc0f1`): the balance after global route leaves alone the 64 gates whose registers capture SRAM read data alone, and a gate's register is looked up past the tree's dummy loads. From comb-1's tree (grbal-2, 4 threads) the stage put in 1,789 hold buffers instead of 2,256 and took 5,134 s instead of 7,802 s at 8 threads, with setup (-68.1 ps) and hold as before (`runs/grbal-2.rst`).
@@ -112,4 +114,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 
 `scripts/rtl_equiv.sh REFERENCE_RTL REVISED_RTL` compares `rtc_numbering` (at `N_BINS`, 16 by default), `rtc_bank_slice` (at every `BANK` from 0 to 15), `rtc_dispatch` and `rtc_env_coalescer` between two RTL folders. You can take either folder from a commit with `git archive`. Each module is proven in an SBY miter by k-induction, or where induction does not close, checked from reset to a bounded depth that the result line gives. The ports must match by name and width, and every output must be equal from the first reset edge on, with `scan_en` low. Registers of the same name are paired, clock gates become clock enables on both sides, and the memory wrappers are black boxes whose read data both versions share. Undefined bits read as 0 in both versions, as in synthesis. `EQUIV_MODULES` limits the run to some of the four modules. Anything not proven, including a missing tool or a time-out, fails the run.
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 23 minutes (1,385 s) on this machine at commit `9dec779` (with the RTL comparison's bad input), while a global route of 4 threads shared the machine, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected, the RTL comparison's among them). The flow pins its thread counts: placement runs at 4 threads (`PLACE_THREADS`), the clock tree, routing and the ECO stage at 8 (`THREADS`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`). In run full-c at 8 threads, placement repair took 25 minutes, the clock-tree stages 49, global routing 70, detailed routing 63 (peak 26 GB) and the ECO stage 90 (peak 32 GB); the sign-off run about 75. In comb-1 and eco-h at 8 threads, the clock-tree stages took 27 minutes, global routing 130 (its hold repair of 2,256 buffers runs on one thread), detailed routing 66 (peak 27 GB), the ECO stage about 125 without its wait for memory (peak 34 GB), and the sign-off run 83 minutes. `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `full` is the default.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 20 minutes (1,186 s) on this machine at commit `641b2aa`, beside the sign-off run of eco-k and the global route of full-d, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected, the RTL comparison's among them). The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-d (`make signoff THREADS=8` from an empty `build/`), synthesis and placement took 28 minutes (synthesis 5), the clock-tree stages 29 (4 threads), global routing 49 (4 threads, 5.6 GB), detailed routing 53 (26.0 GB), the ECO stage 71 (31.2 GB), fill, GDS and the views 11, and its sign-off run was still running at this commit. `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default.
