@@ -146,5 +146,50 @@ are below.
 Sign-off
 --------
 
-The sign-off run (``signoff run signoff/rtc_collector.toml -j 6 --record --out
-build/signoff/full``) started at 22:53 UTC, followed by ``make final_checks``.
+Before the sign-off run the checkout moved to ``fbc2bf4``, whose pending list no longer
+holds the routing row (eco-k's layout had left nothing under it). The sign-off run
+(``signoff run signoff/rtc_collector.toml -j 6 --record --out build/signoff/full``) took
+59 minutes, from 22:53 to 23:52 UTC::
+
+  OPEN  electrical   7 of 13 items passed, 1470 s
+          fail slew/func/SS: 28 pins over; worst _180013_/A1 0.4262 ns (at most 0.32), _180306_/A1 0.4261 ns (at most 0.32)
+          fail slew/func/TT: 14 pins over; worst _180013_/A1 0.4269 ns (at most 0.32), _180306_/A1 0.4267 ns (at most 0.32)
+          fail slew/func/FF: 14 pins over; worst _180013_/A1 0.4347 ns (at most 0.32), _180306_/A1 0.4345 ns (at most 0.32)
+  OPEN  slack        35 of 36 items passed, 1478 s
+          fail setup/func/SS: -0.043474 ns (at least 0), u_ingress0.input_data[121]$_DFF_P_/QN to u_numbering.fetched0[0]$_SDFF_PN0_/D; 130 of 65897 endpoints miss, by 2.345 ns in all
+  PASS  drc          3 of 3 items passed, 2453 s
+  OPEN  clocks       11 of 16 items passed, 2834 s
+          fail port_skew/func/SS/core_clk: 0.059298 ns (at most 0.04715), u_ingress0.input_data[108]$_DFF_P_/CLK at 0.8363, mean 0.777; 7 of 788 port registers over
+          fail slew/func/TT: 91.29 ps (at most 60), g_bank[2].u_slice.g_pop_quarter[2].g_pop_entry[3].u_select.q$_DFF_P_/CLK; 9 of 31540 pins over
+          fail port_skew/func/TT/core_clk: 0.054162 ns (at most 0.04715), u_ingress0.input_data[108]$_DFF_P_/CLK at 0.6517, mean 0.5975; 7 of 788 port registers over
+          fail port_skew/func/FF/core_clk: 0.050155 ns (at most 0.04715), u_ingress0.input_data[108]$_DFF_P_/CLK at 0.5444, mean 0.4943; 7 of 788 port registers over
+  PASS  routing      6 of 6 items passed, 3588 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN rtc_collector (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(the shift-mode items of electrical and clocks repeat the functional ones and are left
+out here). Every other check passed: lock, design, bench 16 of 16, coverage 3 of 3 (99.5%
+lines, 98.4% branches), mutants 2 of 2 (29 of 30, 19 of 20), gatesim 24 of 24, size,
+equiv 6 of 6, rtl 7 of 7 (8 of 97,758 compare points rest on 20,000 random cycles),
+structure, crossings 7 of 7, placement, macros, grid, power (198.4 mW), IR (1.91%), LVS 7
+of 7, corners, parasitics, sdc, constrained, exceptions and goals. Hold slack: +9.6 ps at
+SS, +14.7 ps at TT, +7.2 ps at FF in both modes. Setup: -43.5 ps at SS, +67.3 ps at TT,
++127.8 ps at FF. The four gate-level workload runs on the final netlist gave 2.0000 rays
+per cycle in and out, 2.0000 completions and tokens per cycle, and a bank read of 6 cycles
+(minimum and maximum).
+
+``make final_checks`` then passed: SLVT 1.67% of 168,679 standard cells, the abstract check
+(5 nets routed to the block's pins and across it), the floorplan check 22 of 22 and the
+chain check 24 of 24 on the final database, the shift through all 16 chains on the final
+netlist (``SCAN SHIFT PASS: 16 chains``) and the four-state check (``XCHECK PASS``).
+``make signoff`` ended at 23:57 UTC with exit status 0, 5 hours 7 minutes after it began;
+its peak memory was the ECO stage's 31.2 GB.
+
+What is left
+------------
+
+Setup at SS (-43.5 ps), the port registers on the final database (59.3 ps from the
+mean against 47.15 ps), clock-pin slew at TT (91.3 ps against 60 ps) and 28 slew misses
+on long data wires, each listed in ``signoff/pending``. The ECO stage ran one round;
+a second round (``ECO_ROUNDS=2``) repairs on the extracted wires again and routes again,
+about 70 minutes more, and was not run.

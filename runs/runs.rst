@@ -789,3 +789,16 @@ placed, macros aside.
      -
      -
      - 51% (finish)
+   * - full-d
+     - ``da069aa`` to ``fbc2bf4`` (ECO settings and pending list only), ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build
+     - sign-off: SIGNOFF OPEN (slack, clocks, electrical)
+     - placed +0.4; after the setup recheck -27.8; after global route -65.4; routed -64.3; final -43.5
+     - 0; -0.4; -2.2; -1.9; -2.3
+     - final +9.6 SS, +14.7 TT, +7.2 FF in both modes, after 4,114 hold cells
+     - 0
+     - 0 router markers; routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 157,274 synthesized, 154,028 placed, 168,679 final
+     - 25,996 final
+     - 1.67% final
+     - 49% placed, 51.0% final
+

@@ -2,9 +2,9 @@
 
 `rtc_collector` is the ray-termination and miss-shader collector of one ray-tracing core. It takes terminated rays from the traversal cluster on two 128-bit ports, numbers each ray within its originating wave, sorts the rays into bins by miss shader and payload layout, and sends each bin to the shader wave launcher as waves of up to 32 rays on a 256-bit port. Rays that need an environment lookup also leave, grouped by direction octant, on the texture port. Completions come back in any order, and scatter-back tokens leave in each wave's sequence order. It is built flat in ASAP7 at 1.06 GHz (943 ps) with 16 `fakeram_256x128` bank SRAMs, two `fakeram_256x64` octant SRAMs and two `fakeregfile_128x64` register files.
 
-![Routed layout, run eco-h](runs/eco-h-routed.png)
+![Routed layout, run full-d](runs/full-d-routed.png)
 
-The routed layout of run eco-h, the latest sign-off run of the design (macros labelled, wiring drawn by its busiest layer, the clock tree on top): the 16 bank SRAMs stand in eight pairs along the north edge with the bank slices between them, the ingress and numbering logic below the north pins at the centre, dispatch and the wave builder west of the south pins, the tracker east of them with its two register files back to back, and the coalescer with its octant SRAMs at the east end. The placed layout by unit is `runs/full-c-place.png`, the global-route congestion `runs/full-c-congestion.png` (both of release 1.0's run full-c), and full-c's routed layout `runs/full-c-routed.png`.
+The routed layout of run full-d, the latest sign-off run, made by `make signoff` from an empty `build/` (macros labelled, wiring drawn by its busiest layer, the clock tree on top): the 16 bank SRAMs stand in eight pairs along the north edge with the bank slices between them, the ingress and numbering logic below the north pins at the centre, dispatch and the wave builder west of the south pins, the tracker east of them with its two register files back to back, and the coalescer with its octant SRAMs at the east end. Full-d's placed layout by unit is `runs/full-d-place.png` and its global-route congestion `runs/full-d-congestion.png`.
 
 ## Release 1.0
 
@@ -12,62 +12,62 @@ Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff T
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
-## Latest sign-off: run eco-h
+## Latest sign-off: run full-d
 
-The design with every change after release 1.0 was judged once, in run eco-h: `make signoff THREADS=8` at `d072530` in a copy of run comb-1's build, whose stamps held up to the detailed route, so the run began at the ECO stage (`runs/comb-1.rst`, `runs/eco-h.rst`). It was not a run from an empty `build/`: the stages up to the detailed route are comb-1's at `215c1bd`, and their stamps, which hash the content of every input, held at `d072530`. Its sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 23 passed; failed: lvs, record; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults`; `record` failed because its figures differ from release 1.0's recorded ones (hold, wire length, power, timed and excepted endpoints, exceptions). The ECO stage's route of the whole block from a new global route undid what its repairs had met on estimates (setup -69.6 ps, hold met, port registers within 35.4 ps): comb-1's routed database, before any ECO, timed at -73.7 ps at SS with hold -27.5 ps at SS and -15.0 ps at FF. The design is **not signed off**.
+Run full-d is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a new checkout (`runs/full-d.rst`). It started at `da069aa` (synthesis to global route); the checkout moved to `641b2aa` before the ECO stage (the ECO stage's port-register balance off by default) and to `fbc2bf4` before the sign-off run (the routing row left the pending list). Between these commits only ECO settings, the pending list and records changed, and every stage is stamped with the content of its inputs, so its stages are those that a clean run at `fbc2bf4` makes. It ran from 18:50 to 23:52 UTC plus the own checks, with 31.2 GB peak (the ECO stage) and 26.0 GB in the detailed route.
 
-Run full-d, `make signoff THREADS=8` from an empty `build/` in a new checkout (started at `da069aa`, at `641b2aa` from the ECO stage on and at `fbc2bf4` for the sign-off run, which differ in ECO settings, the pending list and records only), reached the sign-off run with setup -43.5 ps at SS, hold met in both modes at SS and FF, and no router marker, as the ECO stage's own extraction times it (`runs/full-d.rst`); its sign-off run was still running at this commit.
+Its sign-off run ended `SIGNOFF OPEN rtc_collector (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`record` wrote its figures to `runs/signoff.csv`). Routing, DRC and LVS passed, hold passed at every corner in both modes, and the three open checks are in `signoff/pending`. The design is **not signed off**.
+
+Before it, run eco-h (`d072530`, from comb-1's routed database) ended `SIGNOFF FAIL ...: failed: lvs, record; open: routing, slack, clocks, electrical` (`runs/eco-h.rst`).
 
 ## Targets against results
 
-The column full-c is release 1.0 (`3b2fe76`); the column eco-h is the latest sign-off run, of the design at `d072530` (above).
+The column full-c is release 1.0 (`3b2fe76`); the column full-d is the latest sign-off run (above, at `fbc2bf4`), whose figures come from its sign-off run unless a stage is named.
 
-| target | specification | full-c (release 1.0) | eco-h (`d072530`) | state |
+| target | specification | full-c (release 1.0) | full-d (`fbc2bf4`) | state |
 |---|---|---|---|---|
-| sustained ingress and dispatch rate | 2 rays per cycle | 2.000 and 2.000 in the bench and in the gate-level runs on the final netlist | 2 and 2 (bench and gatesim 24 of 24 on the final netlist) | met |
-| completions and tokens | 2 per cycle (DR-1) | 2.000 and 2.000 | 2 and 2 | met |
-| bank read, request to dispatch register | at most 6 cycles, equal for every bank | 6 for all 16 start banks, bench and final netlist | 6, spread 0 | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (function-c: 99.5% lines, 98.3% branches, 29 of 30, 19 of 20) | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (the same two survivors) | met |
+| sustained ingress and dispatch rate | 2 rays per cycle | 2.000 and 2.000 in the bench and in the gate-level runs on the final netlist | 2.0000 and 2.0000 in the bench and in each of the four gate-level workload runs on the final netlist | met |
+| completions and tokens | 2 per cycle (DR-1) | 2.000 and 2.000 | 2.0000 and 2.0000, bench and final netlist | met |
+| bank read, request to dispatch register | at most 6 cycles, equal for every bank | 6 for all 16 start banks, bench and final netlist | 6 (minimum and maximum 6) in the bench and in the four gate-level workload runs on the final netlist | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (99.5% lines, 98.3% branches, 29 of 30, 19 of 20) | bench 16 of 16, coverage 3 of 3 (99.5% lines, 98.4% branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed survivors) | met |
 | gate-level bench | every run on both netlists | gatesim 24 of 24 | gatesim 24 of 24 | met |
-| netlist equal to RTL and synthesis | proved | rtl 7 of 7 (8 of 96,636 compare points rest on 20,000 random cycles), equiv 6 of 6 | rtl 7 of 7 (8 of 97,758 on random cycles), equiv 6 of 6 | met |
+| netlist equal to RTL and synthesis | proved | rtl 7 of 7 (8 of 96,636 compare points rest on 20,000 random cycles), equiv 6 of 6 | rtl 7 of 7 (8 of 97,758 compare points rest on 20,000 random cycles), equiv 6 of 6 (470 of 470 outputs, 31,540 of 31,540 registers) | met |
 | crossings | every crossing listed and proved | 7 of 7 | 7 of 7 | met |
-| cell count | about 50,000 | 154,297 synthesized (140,006 without buffers), 150,975 placed | 157,294 synthesized (sel-1) | missed, in `signoff/pending` |
-| outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | 636 x 162 um | met |
-| placed setup slack (trial target) | no worse than -47 ps at SS | -101.7 ps | +1.0 ps (sel-1, the placement that eco-h carries) | met at `d4af580` |
-| port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 40.2 / 28.6 ps at the tree (comb-1); 68.5 ps at SS, 63.9 at TT, 60.6 at FF on the final database (49, 47 and 16 of 788 over) | missed on the final database |
-| clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | 72.6 ps, 4 of 31,540 pins over | missed |
-| SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | 60.2 to 89.2 ps at the tree (comb-1) | met at the tree |
-| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 8,855 up to global route (comb-1) and 2,827 in the ECO stage | missed in eco-h; 3,888 up to global route with the HB delay cells (hb-1, routed without a marker, ECO stage not run) |
-| global-route overflow | none | 0 on every layer | 0 (comb-1) | met |
-| setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | -98.3 ps at SS (143 of 65,897 endpoints, TNS -4.8 ns) | missed, in `signoff/pending` |
-| hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | -27.8 ps at SS, -39.5 at TT, -50.7 at FF (257, 109 and 354 endpoints) | missed, in `signoff/pending` |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | 39 slew misses at SS (worst 370 ps), no capacitance miss, every port buffered | 185 slew misses at SS (worst 554 ps), 68 at TT, 58 at FF; no capacitance miss | slew missed |
-| LVS, IR drop, power | clean, at most 3% | LVS 7 of 7, IR 2 of 2, power 4 of 4 | LVS 6 of 7 (one short between VDD and a signal net at the ingress pins), IR 2 of 2, power 4 of 4 | LVS missed in eco-h |
-| ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | setup -73.7 to -98.3 ps at SS, hold -27.5 / -15.0 to -27.8 / -50.7 ps; 9 router markers | run, not closed |
-| detailed route, DRC | clean | routing 5 of 6: one M4 spacing marker beside coalescer SRAM 1 at (601.1, 117.9) um; drc 3 of 3 | routing 4 of 9: 9 M3 markers against the VDD and VSS rails at the ingress pins (x 315 to 332 um, y 149 to 154 um), one of them a short; drc 3 of 3 | routing missed, DRC met |
+| cell count | about 50,000 | 154,297 synthesized (140,006 without buffers), 150,975 placed | 157,274 standard cells synthesized (143,166 logic cells), 154,028 placed, 168,679 on the final database | missed, in `signoff/pending` |
+| outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | 636 x 162 um, 49% placed, 51.0% final | met |
+| placed setup slack (trial target) | no worse than -47 ps at SS | -101.7 ps | +0.4 ps | met |
+| port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 34.2 / 22.4 ps at the tree; 59.3 ps at SS, 54.2 at TT, 50.2 at FF on the final database (7 of 788 over at each) | missed on the final database, in `signoff/pending` |
+| clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | 91.3 ps, 9 of 31,540 pins over | missed, in `signoff/pending` |
+| SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | 48.2 to 81.9 ps at the tree (two SRAMs under 60 ps) | missed at two SRAMs (hold at their inputs met) |
+| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 4,114: 2,770 tree, 111 shift mode, 726 global route, 507 ECO stage | met |
+| global-route overflow | none | 0 on every layer | 0 on every layer | met |
+| setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | -43.5 ps at SS (130 of 65,897 endpoints, TNS -2.3 ns), +67.3 ps at TT, +127.8 ps at FF | missed at SS, in `signoff/pending` |
+| hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | +9.6 ps at SS, +14.7 at TT, +7.2 at FF in both modes | met |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | 39 slew misses at SS (worst 370 ps), no capacitance miss, every port buffered | 28 slew misses at SS (worst 426 ps), 14 at TT and 14 at FF; no capacitance miss | slew missed, in `signoff/pending` |
+| LVS, IR drop, power | clean, at most 3% | LVS 7 of 7, IR 2 of 2, power 4 of 4 | LVS 7 of 7, IR 2 of 2 (1.91%), power 4 of 4 (198.4 mW) | met |
+| ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | setup -64.3 to -43.5 ps at SS; hold -22.3 / -19.5 ps to +9.6 / +7.2 ps (SS / FF); 0 router markers | run, setup not closed |
+| detailed route, DRC | clean | routing 5 of 6: one M4 spacing marker; drc 3 of 3 | routing 6 of 6, drc 3 of 3 | met |
 
-The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in run full-c); `make final_checks` then ran the project's own checks on the final layout (in eco-h all passed: SLVT 2.11% of 178,117 cells, the abstract check, the floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the final netlist, and the four-state check).
+The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in full-c and full-d); `make final_checks` then runs the project's own checks on the final layout; in full-d all passed: SLVT 1.67% of 168,679 standard cells, the abstract check, the floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the final netlist, and the four-state check. `make signoff` ended with exit status 0 after 5 hours 7 minutes; its peak memory was the ECO stage's 31.2 GB.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_protocol.rst`), the design review table (`doc/design_review.rst`), the Murphi models of the completion protocol, the RTL at `N_BINS` = 16 with its registered core reset copies, the testbench with its reference model, both mode SDCs, synthesis with every register named after the RTL, floorplan and power grid, scan insertion and relinking in tree order, placement with the synthesis buffers removed and a buffer at each port, the clock tree with gates at their registers, hold repair in both modes, the scan-enable tree repaired in every repair, global routing without overflow, detailed routing, the ECO stage that routes the block again, fill, GDS and the hand-off views, with the integration notes (`doc/integration.rst`).
 
-Open, each in `signoff/pending` with its figure (eco-h's figures unless another run is named):
+Closed in run full-d as well: hold at every corner in both modes, detailed routing, DRC and LVS, global-route overflow, the hold-cell count (4,114), the placed setup target.
 
-- Setup at SS: -98.3 ps on 143 endpoints (TNS -4.8 ns) in eco-h, after -73.7 ps (124 endpoints) on comb-1's routed database before the ECO stage; full-c -89.8 ps, eco-f -124.7 ps. Eco-h's worst paths are a bank slice's read valid into the dispatch records (`g_bank[0].u_slice.r3_valid` to `u_dispatch.even_record[87]`, -98.3 ps) and the dispatch queue head into the dispatch output register (`u_dispatch.queue_head[0]` to `u_dispatch.r6_data[243]`, -95.6 ps). Comb-1's routed misses also named the ingress port register's fanout into the numbering's count lookup, the port 1 write valid into the entry clock-gate enables and `tex_ready` into the coalescer's clock-gate enables.
-- Hold: -27.8 ps at SS (SRAM read data into the bank slices' capture registers), -39.5 ps at TT and -50.7 ps at FF (the numbering queue's entries into its output records). The ECO's repair met hold on estimates, and its route of the whole block from a new global route moved the clock wires under it.
-- Port-register skew on the final database (68.5 ps at SS, 63.9 at TT, 60.6 at FF against 47.15 ps; met at every corner in eco-f) and clock-pin slew at TT (72.6 ps at 4 pins against 60 ps; eco-f 140.5 ps at 138); the hold-buffer count, 3,888 up to global route in hb-1 (`a1a5c0a`'s flow on comb-1's placement), not yet through routing and the ECO stage.
-- Slew: 185 misses at SS (worst 554 ps), 68 at TT and 58 at FF, on data pins.
-- Routing under the ingress pins. The ECO stage's repairs put about half of their hold buffers into 60 by 27 um there, beside the 2,938 of the earlier stages: eco-j's route along the kept guides left 834 markers in that window and eco-g's 902 (`runs/eco-j.rst`). The HB delay cells (`a1a5c0a`) cut the window's hold buffers to 1,091 HB4xp67 after global route (hb-1); no ECO stage has run with them.
-- Routing and LVS in eco-h: 9 M3 markers (spacing and end-of-line against the supply rails, and one short between VDD and `net13747`), and the short between VDD and a signal net that LVS reports, all at the ingress pins (x 315 to 332 um, y 149 to 154 um), where the hold buffers of the ingress port registers crowd.
+Open, each in `signoff/pending` with its figure (full-d's unless another run is named):
+
+- Setup at SS: -43.5 ps on 130 endpoints (TNS -2.3 ns); TT and FF met. The worst paths are an ingress input register into the numbering's fetched flags (`u_ingress0.input_data[121]` to `u_numbering.fetched0[0]`, -43.5 ps), the bank slices' port 0 write valid into another slice's entry clock-gate enables (-42.4 ps), `tex_ready` into the coalescer's skid clock-gate enables (-42.3 ps; -27.8 ps after the tree and -65.4 ps after global route, the worst path of both) and the dispatch queue head into its output register (-39.7 ps). Earlier: eco-h -98.3 ps, full-c -89.8 ps, eco-f -124.7 ps. The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
+- Port registers on the final database: 59.3 ps from the mean at SS, 54.2 at TT, 50.2 at FF, 7 of 788 over the 47.15 ps window at each (34.2 and 22.4 ps at the tree); the ECO stage's balance on extracted wires is off by default since it did not settle in eco-k (`runs/eco-k.rst`). Clock-pin slew at TT: 91.3 ps at 9 of 31,540 pins against 60 ps. The SRAM clock lead at FF is under 60 ps at two SRAMs (48.2 ps at the least, at the tree).
+- Slew: 28 data pins over 320 ps at SS (worst 426 ps), 14 at TT and FF, on long wires that the ECO stage's route left: `net6969`, a BUFx16f wire buffer driving 13 AO21 gates and a further wire buffer, reaches 426 ps at its far loads. The ECO stage counted 27 at its first extraction and its repair on estimates left 19. No capacitance miss.
 - The cell count, about three times the planned 50,000.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
-- A full `make signoff` from an empty `build/` at a commit after release 1.0 has not been run. With comb-1's stage times it added up to about eight hours at 8 threads, longer than a working session; since `a1a5c0a` the global-route stage took 56 minutes at 4 threads (hb-1) instead of 130 at 8, and the ECO stage, about two hours, has not been run with the HB cells.
-- Four RTL changes for the routed setup causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) removed those causes from the misses but gave worse placements (-73.6 and -105.2 ps placed, against +1.0 ps) and new misses on the ready inputs into the widened registers (`disp_ready`, `tex_ready`, -68.5 ps after the tree against comb-1's -48.4 ps); they are not merged (`runs/copies-1.rst`).
+- `signoff run --release` was not run, since items stay in `signoff/pending`; release 1.0 stays full-c's.
 
 ## Changes after release 1.0
 
-Figures in this section name their runs (`runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`, `runs/eco-g.rst`, `runs/eco-h.rst`, `runs/eco-i.rst`, `runs/eco-j.rst`, `runs/grbal-2.rst`, `runs/hb-1.rst`, `runs/copies-1.rst`); no full `make signoff` from an empty `build/` has run at a commit after `3b2fe76`.
+Figures in this section name their runs (`runs/full-d.rst`, `runs/eco-k.rst`, `runs/route-d.rst`, `runs/route-e.rst`, `runs/tracker-1.rst`, `runs/shift-1.rst`, `runs/chainend-1.rst`, `runs/sel-1.rst`, `runs/tree-h.rst`, `runs/comb-1.rst`, `runs/eco-g.rst`, `runs/eco-h.rst`, `runs/eco-i.rst`, `runs/eco-j.rst`, `runs/grbal-2.rst`, `runs/hb-1.rst`, `runs/copies-1.rst`); run full-d is the first `make signoff` from an empty `build/` after `3b2fe76`.
 
 - Floorplan (`6736cfc`): the two coalescer SRAMs stand 0.96 um apart. Abutted, the upper one's lowest pin lay 48 nm from the lower one's M4 obstruction, where full-b, full-c and route-d each left the router's one marker. Run route-e routed fp-1's placement with the gap and left no marker (`route markers: 0`). Its ECO stage (eco-f), which routes the whole block again, left one M2 marker at bank 7's SRAM, where full-b had one.
 - Thread counts (`2d867b6`): placement is pinned at 4 threads, since it took as long at 8 (route-d) as at 4 (fp-1); the clock tree, routing and the ECO stage stayed at 8 (until `da069aa`, below).
@@ -114,4 +114,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 
 `scripts/rtl_equiv.sh REFERENCE_RTL REVISED_RTL` compares `rtc_numbering` (at `N_BINS`, 16 by default), `rtc_bank_slice` (at every `BANK` from 0 to 15), `rtc_dispatch` and `rtc_env_coalescer` between two RTL folders. You can take either folder from a commit with `git archive`. Each module is proven in an SBY miter by k-induction, or where induction does not close, checked from reset to a bounded depth that the result line gives. The ports must match by name and width, and every output must be equal from the first reset edge on, with `scan_en` low. Registers of the same name are paired, clock gates become clock enables on both sides, and the memory wrappers are black boxes whose read data both versions share. Undefined bits read as 0 in both versions, as in synthesis. `EQUIV_MODULES` limits the run to some of the four modules. Anything not proven, including a missing tool or a time-out, fails the run.
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 20 minutes (1,186 s) on this machine at commit `641b2aa`, beside the sign-off run of eco-k and the global route of full-d, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected, the RTL comparison's among them). The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-d (`make signoff THREADS=8` from an empty `build/`), synthesis and placement took 28 minutes (synthesis 5), the clock-tree stages 29 (4 threads), global routing 49 (4 threads, 5.6 GB), detailed routing 53 (26.0 GB), the ECO stage 71 (31.2 GB), fill, GDS and the views 11, and its sign-off run was still running at this commit. `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 20 minutes (1,186 s) on this machine at commit `641b2aa`, beside the sign-off run of eco-k and the global route of full-d, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected, the RTL comparison's among them). The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-d (`make signoff THREADS=8` from an empty `build/`), synthesis and placement took 28 minutes (synthesis 5), the clock-tree stages 29 (4 threads), global routing 49 (4 threads, 5.6 GB), detailed routing 53 (26.0 GB), the ECO stage 71 (31.2 GB), fill, GDS and the views 11, and its sign-off run 59 minutes (`-j 6`). `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default.
