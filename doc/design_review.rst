@@ -17,8 +17,10 @@ After the bank slices' select change of ``d4af580`` the testbench passed again o
 and the gate-level runs on the synthesized and placed netlists of run comb-1 (``gatesim``
 24 of 24). The sign-off run of run eco-h, on the design at ``d072530``, ran them all again
 and passed: ``bench`` 16 of 16 on the RTL, coverage 3 of 3, mutants 2 of 2 with the two
-listed survivors, and ``gatesim`` 24 of 24 on the synthesized and the final netlists. The
-flow results name their own runs.
+listed survivors, and ``gatesim`` 24 of 24 on the synthesized and the final netlists. So
+did the sign-off run of run full-d, ``make signoff`` from an empty build at ``fbc2bf4``
+(``bench`` 16 of 16, coverage 3 of 3, mutants 2 of 2 with the same two survivors,
+``gatesim`` 24 of 24 on both netlists). The flow results name their own runs.
 
 .. list-table::
    :header-rows: 1

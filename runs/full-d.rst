@@ -185,6 +185,14 @@ netlist (``SCAN SHIFT PASS: 16 chains``) and the four-state check (``XCHECK PASS
 ``make signoff`` ended at 23:57 UTC with exit status 0, 5 hours 7 minutes after it began;
 its peak memory was the ECO stage's 31.2 GB.
 
+Worst paths in the sign-off run's reports (``timing/func/CORNER/setup.rpt`` and
+``hold.rpt``)::
+
+  setup SS  u_ingress0.input_data[121] -> u_numbering.fetched0[0]                 -43.5 ps
+  setup FF  tex_ready -> u_coalescer.g_skid[0].u_gate.u_icg_part2                 +127.8 ps
+  hold  SS  g_bank[3].u_slice.u_sram.u_macro -> g_bank[3].u_slice.r3_data[48]      +9.6 ps
+  hold  FF  u_numbering.s2_pair[248] -> u_numbering.g_entry[1].entry_pair[248]       +7.2 ps
+
 What is left
 ------------
 

@@ -8,7 +8,7 @@ The routed layout of run full-d, the latest sign-off run, made by `make signoff`
 
 ## Release 1.0
 
-Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); no run from an empty `build/` has been made with all of them, and run eco-h judged them from comb-1's routed database (below). The release note is `doc/release.rst`.
+Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); run full-d built and judged them all from an empty `build/` (below). The release note is `doc/release.rst`.
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
