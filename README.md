@@ -82,7 +82,7 @@ Figures in this section name their runs (`runs/full-d.rst`, `runs/eco-k.rst`, `r
 - ECO stage route modes (`d2490d2`, `613e1b0`, `543090f`): `ECO_ROUTE` chooses how the repairs are routed. `full` (then the default) destroys every signal wire and routes the block again from a new global route; `changed` routes only the changed nets, globally and in detail; `guides` routes the changed nets globally, keeps every other net's global route of the routed stage, and routes the whole block in detail again along them. The incremental global route now opens before the port-register balance, and the setup repair removes no buffer while it is open. On comb-1's routed database: `changed` (eco-g, at `d072530` as `ECO_FULL_REROUTE=0`) ended its route with 902 markers at the ingress pins and 24 unrouted nets of the port-register balance, and its setup repair stopped on GRT-0703 at the first move; `full` (eco-h) went from -69.6 ps with hold met on estimates to -98.3 ps, hold -50.7 ps at FF and 9 markers once routed; `guides` (eco-i) ran its repairs to the end without GRT-0703 and routed the changed nets globally in 24 minutes, and was stopped for memory in its detailed route, so its routed result is not known.
 - Run eco-h, the sign-off of the design at `d072530` from comb-1's routed database: above, under "Latest sign-off: run eco-h".
 - Run eco-j (`37d2c3c`, `ECO_ROUTE=guides`, alone on the machine, from comb-1's routed database): the repairs gave eco-h's figures on estimates, and the detailed route along the kept guides ended its twelve passes with 834 markers (178 shorts), every one under the ingress pins (x 300 to 360 um, y 140 to 160 um), so it was stopped before its sign-off run (`runs/eco-j.rst`). That window of 60 by 27 um held 2,938 hold buffers after comb-1's route, nearly all on the ingress inputs in strings of about eight BUFx2, and the ECO stage put 1,550 of its 2,825 hold buffers there. `full` stayed the default until `da069aa`.
-- Hold delay cells (`c66290a`, merged as `a1a5c0a`): the flow bars every `*xp*` cell, which barred the kit's HB delay cells too, so the ingress inputs took strings of about eight BUFx2. Each hold repair now may use HB1xp67 to HB4xp67 (LVT). From comb-1's placement at 4 threads the tree stage put in 3,576 hold cells instead of 7,034 (hb-0, the same flow without them), shift mode 55 instead of 76, and the global-route stage 257 (grbal-2: 1,789) in 56 minutes, with setup after the recheck (-48.4 ps) and after global route (-69.6 ps) as before; its detailed route left no marker after six passes in 54 minutes (`runs/hb-1.rst`). It was not extracted, and no ECO stage or sign-off has run on it.
+- Hold delay cells (`c66290a`, merged as `a1a5c0a`): the flow bars every `*xp*` cell, which barred the kit's HB delay cells too, so the ingress inputs took strings of about eight BUFx2. Each hold repair now may use HB1xp67 to HB4xp67 (LVT). From comb-1's placement at 4 threads the tree stage put in 3,576 hold cells instead of 7,034 (hb-0, the same flow without them), shift mode 55 instead of 76, and the global-route stage 257 (grbal-2: 1,789) in 56 minutes, with setup after the recheck (-48.4 ps) and after global route (-69.6 ps) as before; its detailed route left no marker after six passes in 54 minutes (`runs/hb-1.rst`). It was not extracted then; run eco-k (below) took it through the ECO stage.
 - RTL comparison (`af2aa55`): `scripts/rtl_equiv.sh` proves modules equivalent between two RTL folders in SBY miters (below, under "Running"), with a bad input in CI.
 - Global-route gate balance (`3c5d6ab`, merged as `aecc0f1`): the balance after global route leaves alone the 64 gates whose registers capture SRAM read data alone, and a gate's register is looked up past the tree's dummy loads. From comb-1's tree (grbal-2, 4 threads) the stage put in 1,789 hold buffers instead of 2,256 and took 5,134 s instead of 7,802 s at 8 threads, with setup (-68.1 ps) and hold as before (`runs/grbal-2.rst`).
 - Thread counts and ECO route (`da069aa`): the clock tree and the global route are pinned at 4 threads (`TREE_THREADS`) like placement, since the tree took as long at 8 (1,622 s in comb-1, 1,710 s at 4 in hb-1) and the global route longer (7,802 s at 8, 5,134 s at 4 in grbal-2); detailed routing and the ECO stage stay at `THREADS`. The ECO stage's default route is now `guides`, which keeps the routed stage's global route and clock wiring.
