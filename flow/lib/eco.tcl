@@ -302,6 +302,182 @@ proc remove_unloaded_buffers {} {
   return $removed
 }
 
+# Hang load pins of one net on a new buffer at (x, y) um, driven from that net
+# The buffer is placed where asked and legalized with the stage's other changes; its
+# supply pins are joined by the next global_connect.
+proc hang_on_buffer {cell iterms x y inst_name net_name sig_type} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    stop_flow "no master $cell"
+  }
+  set source [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType $sig_type
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Swap the clock buffers above late port registers to SLVT
+# The three Vt flavours share outline and pins, so nothing moves. Return the buffers swapped.
+proc speed_late_port_clocks {round} {
+  set db [ord::get_db]
+  set mean {}
+  set late {}
+  foreach pin [port_register_pins] {
+    set arrival [clock_arrival $pin ss]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign $arrival clock early_arrival late_arrival
+    if {![dict exists $mean $clock]} {
+      dict set mean $clock [mean_clock_arrival $clock ss]
+    }
+    if {($early_arrival + $late_arrival) / 2.0 - [dict get $mean $clock] > $::eco_port_speed_offset} {
+      lappend late $pin
+    }
+  }
+  set swapped {}
+  foreach pin $late {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < $::eco_port_speed_levels} {incr level} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF\w+)_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] -> cell]} {
+        break
+      }
+      set master [$db findMaster ${cell}_ASAP7_75t_SL]
+      if {$master eq "NULL"} {
+        stop_flow "no SLVT master for [$driver getName] ([[$driver getMaster] getName])"
+      }
+      $driver swapMaster $master
+      lappend swapped [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set swapped [lsort -unique $swapped]
+  puts "eco port registers: [llength $late] later than $::eco_port_speed_offset ps from the mean at ss, [llength $swapped] clock buffers swapped to SLVT ([join $swapped {, }])"
+  return $swapped
+}
+
+# Hang each register clock pin over the sink slew on a buffer of its own
+# Port registers stay where they are: their arrival is held to the window.
+proc repair_clock_sink_slew {round} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach pin [port_register_pins] {
+    dict set ports [get_full_name $pin] 1
+  }
+  set groups {}
+  set skipped {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::eco_sink_slew_ps} {
+      continue
+    }
+    if {[dict exists $ports [get_full_name $pin]]} {
+      lappend skipped [format "%s (%.1f ps)" [get_full_name $pin] $slew]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] [list $pin $iterm $slew]
+  }
+  set index 0
+  dict for {net_name group} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign [[[lindex $item 1] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+    set name eco${round}_sink_buffer_$index
+    hang_on_buffer $::eco_sink_buffer [lmap item $group {lindex $item 1}] $x $y $name eco${round}_sink_clock_$index CLOCK
+    puts [format "eco clock pins: %s on %s, %d pins up to %.1f ps at ss, buffer at (%.1f, %.1f)" \
+      $name $net_name [llength $group] [tcl::mathfunc::max {*}[lmap item $group {lindex $item 2}]] $x $y]
+    incr index
+  }
+  if {[llength $skipped]} {
+    puts "eco clock pins: port registers over $::eco_sink_slew_ps ps left as they are: [join $skipped {, }]"
+  }
+  puts "eco clock pins: $index buffers for pins over $::eco_sink_slew_ps ps at ss"
+  return $index
+}
+
+# Move the loads over the data slew of each net onto a buffer at their centroid
+# The limit is lowered for the check alone, and restored to the Liberty's after it.
+proc split_slow_loads {label} {
+  set block [ord::get_db_block]
+  set_max_transition $::eco_load_slew_ps [current_design]
+  tee -quiet -variable text "report_check_types -max_slew -violators -digits 1"
+  set_max_transition 320.0 [current_design]
+  set groups {}
+  set skipped {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      set skipped [concat $skipped [list "$name (a port)"]]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+      lappend skipped "$name (clock or port net)"
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      # An output over the limit: every load of its net moves
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          dict set groups [$net getName] [[$load getInst] getName]/[[$load getMTerm] getName] $load
+        }
+      }
+    } else {
+      dict set groups [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+    }
+  }
+  set index 0
+  set moved 0
+  dict for {net_name loads} $groups {
+    set sum_x 0
+    set sum_y 0
+    dict for {name iterm} $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [dict size $loads]
+    set x [ord::dbu_to_microns [expr {$sum_x / $count}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / $count}]]
+    set cell [lindex $::eco_load_buffers [expr {$count > $::eco_load_buffer_fanout}]]
+    hang_on_buffer $cell [dict values $loads] $x $y eco_${label}_load_buffer_$index eco_${label}_load_$index SIGNAL
+    incr moved $count
+    incr index
+  }
+  if {[llength $skipped]} {
+    puts "eco load split, $label: left as they are: [join $skipped {, }]"
+  }
+  puts "eco load split, $label: $moved loads of $index nets over $::eco_load_slew_ps ps moved onto $index buffers"
+  return $index
+}
+
 # Destroy the wires of every signal net and return how many were destroyed
 proc destroy_signal_wires {} {
   set destroyed 0
@@ -388,10 +564,29 @@ for {set round 1} {1} {incr round} {
   # open incremental route stopped the setup repair at once with GRT-0703 (no segment
   # connects to the pin position).
 
+  # Bring the late port registers earlier by the Vt of their clock buffers, and hang clock
+  # pins over the sink slew on buffers of their own, on the extracted clock wires
+  if {$eco_port_speed} {
+    speed_late_port_clocks $round
+    report_port_skew "round $round, late port clocks swapped to SLVT"
+  }
+  if {$eco_sink_slew} {
+    repair_clock_sink_slew $round
+  }
+
   # Repair slew and capacitance in LVT, with scan_en's tree included (functional mode is loaded)
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_design_free_test -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   progress "round $round: design repaired"
+
+  # Split the loads that the extracted wires leave over the data slew, and time the
+  # changed nets on estimates before the setup repair
+  if {$eco_load_split} {
+    split_slow_loads r${round}a
+    load_mode func
+    report_limits
+    progress "round $round: slow loads split"
+  }
 
   # Repair setup, with SLVT allowed
   # repair_timing turns to the global routes on a fully routed design, so while no cell
@@ -425,11 +620,22 @@ for {set round 1} {1} {incr round} {
   progress "round $round: shift hold repaired"
 
   # Recheck both modes
+  # The hold cells' nets are estimated now: repair their slew, and split what is left.
   puts "eco timing: round $round, after repair, changed nets estimated"
   report_mode shift
   load_mode func
+  if {$eco_load_split} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    repair_design_free_test -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $dont_use_cells
+    split_slow_loads r${round}b
+    load_mode func
+    progress "round $round: slow loads after the hold repair split"
+  }
   report_mode func
   report_limits
+  report_port_skew "round $round, after repair, changed nets estimated"
   lassign [cell_changes $round_start] added resized swapped
   puts "eco cells: [llength $added] added, [llength $resized] resized, [llength $swapped] swapped to another Vt"
   if {[llength $added] == 0 && [llength $resized] == 0 && [llength $swapped] == 0} {

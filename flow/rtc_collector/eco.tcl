@@ -89,3 +89,37 @@ set eco_access_retries 3
 set eco_port_window 47.15
 set port_register_passes 6
 set eco_port_balance [expr {[info exists ::env(ECO_PORT_BALANCE)] ? $::env(ECO_PORT_BALANCE) : 0}]
+
+# Late port registers
+# In full-d the 7 port registers over the window (59.3 ps from the mean at SS, 50.2 at FF)
+# were the ingress registers of one late branch (clkbuf_7_106__f, 0.834 ns at SS against
+# a mean of 0.777), which also launched the worst setup path. The stage swaps the leaf
+# buffer of each port register later than eco_port_speed_offset at SS, and the buffers
+# eco_port_speed_levels above it, to SLVT: same outline and pins, so no cell moves and no
+# wire changes. ECO_PORT_SPEED=0 leaves them.
+set eco_port_speed [expr {[info exists ::env(ECO_PORT_SPEED)] ? $::env(ECO_PORT_SPEED) : 1}]
+set eco_port_speed_offset 40.0
+set eco_port_speed_levels 2
+
+# Clock-pin slew
+# Sign-off holds clock pins to 60 ps at TT. In full-d 9 pins were over (up to 91.3 ps),
+# each a register hung far from its driver: on a branch net with leaf buffers
+# (clknet_7_15, 38 um), at the far end of a gated subtree (coalescer, bank entries) or
+# 30 um from its leaf's cluster. Their slew read 5 to 10% higher at SS than at TT on the
+# same wires. The stage hangs every clock pin over eco_sink_slew_ps at SS on a buffer of
+# its own beside it, port registers left out (their arrival is held to the window).
+set eco_sink_slew [expr {[info exists ::env(ECO_SINK_SLEW)] ? $::env(ECO_SINK_SLEW) : 1}]
+set eco_sink_slew_ps 55.0
+set eco_sink_buffer BUFx4_ASAP7_75t_L
+
+# Data slew on routed wires
+# In full-d the extracted wires of 28 pins were over the 320 ps limit after the ECO's own
+# repair_design had met them on estimates: net6969, a BUFx16f driving 13 loads, ran on M2
+# and M3 down to y = 61 um and back to loads at y = 84 to 95 um; the hold cell hold15073
+# (HB4xp67) drove 17.5 fF of wire. The stage moves the loads over eco_load_slew_ps of each
+# such net onto a buffer at their centroid, before the setup repair and again after the
+# hold repair, so that the new nets get global routes of their own.
+set eco_load_split [expr {[info exists ::env(ECO_LOAD_SPLIT)] ? $::env(ECO_LOAD_SPLIT) : 1}]
+set eco_load_slew_ps 288.0
+set eco_load_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set eco_load_buffer_fanout 8
