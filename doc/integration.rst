@@ -8,14 +8,17 @@ and the fabric clock ``fab_clk`` (2.0 ns), and scan shifts at 100 MHz. The inter
 specification gives what the block does at its ports and registers. These notes give what
 you need to place, connect and time it.
 
-The views described here were built by ``make views`` in run full-c, the run of release 1.0
-(``make signoff`` from an empty ``build/``): the final database after its ECO stage and
-fill. That layout did **not** sign off, so its timing figures are those of a block that
-still misses the items that the release note lists. Every figure below names the run that
-made it. Run views-a is the placed database of an earlier netlist with fill added, on
-which the view scripts were first tried, run route-c is the routed database of run full-b
-without its ECO stage, and run full-a is the first full pass (trial RTL of commit
-``11a9c49`` on the trial outline of 620 x 158 um).
+Release 1.0 is run full-c (commit ``3b2fe76``). These notes describe the views of the later
+run full-d, a ``make signoff`` from an empty ``build/`` at commit ``fbc2bf4``, whose
+``make views`` built them from the final database after the ECO stage and fill. That layout
+did **not** sign off. Its sign-off run ended OPEN, with setup at -43.5 ps at SS and the clock
+and electrical checks open, so its timing figures are those of a block that still misses
+these limits. Every figure below names the run that made it. Run views-a is the placed
+database of an earlier netlist with fill added, on which the view scripts were first tried,
+and run route-c is the routed database of run full-b without its ECO stage. The tables of
+insertion delay, abstract against block, scan chains and power are printed by
+``scripts/integration_tables.py`` from the build folder and the sign-off output of run
+full-d.
 
 
 Views
@@ -59,7 +62,7 @@ The timing abstract of each corner is written in a session that loads that corne
 because with several corners loaded every model takes the slow corner's clock-to-output. It
 is written from the functional constraints without ``set_driving_cell`` (the session sets
 ``timing_model_view``), because ``write_timing_model`` adds the driving cell to every arc.
-The session stops if a driver is still set. Run views-a wrote 852 pins and 1,162 arcs at
+The session stops if a driver is still set. Run full-d wrote 852 pins and 1,162 arcs at
 each corner.
 
 
@@ -71,7 +74,7 @@ edge, on M5 at the north and south edges and on M4 at the east and west edges. P
 block with its origin on the 48 nm grid of the M4 and M5 tracks in both directions, so that
 every pin lies on a track of the core. ``make check_abstract`` places it at (30.24, 30.24) um.
 
-.. list-table:: Pin sides, run views-a
+.. list-table:: Pin sides, run full-d
    :header-rows: 1
 
    * - edge
@@ -165,7 +168,7 @@ the core can route over the block on M8 between the straps and on M9 between the
      - 21.6
      - mesh and supply pins
 
-In run views-a the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
+In run full-d the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
 multiples of 21.6 um, and the VDD pins 29 straps at x = 7.76 um plus multiples of 21.6 um,
 each from y = 2.151 to 159.849 um. The block's M8 straps lie at y = 5.36 um (VSS) and
 7.76 um (VDD) plus multiples of 21.6 um.
@@ -190,25 +193,27 @@ and you must not add the insertion delay again with ``set_clock_latency``. The a
 gives the insertion delay as its ``min_clock_tree_path`` and ``max_clock_tree_path``, which
 you can use to balance the core's tree.
 
-.. list-table:: Insertion delay in the abstract, run full-c (ps)
+.. list-table:: Insertion delay in the abstract, run full-d (ps)
    :header-rows: 1
 
    * - corner
      - ``core_clk``
      - ``fab_clk``
    * - SS
-     - 468.1 to 829.0
-     - 67.0 to 77.3
+     - 553.1 to 846.2
+     - 66.9 to 73.8
    * - TT
-     - 372.7 to 662.4
-     - 52.7 to 61.4
+     - 433.6 to 660.0
+     - 52.8 to 58.7
    * - FF
-     - 321.0 to 567.9
-     - 44.3 to 52.3
+     - 366.1 to 552.0
+     - 44.5 to 49.6
 
-The values are the rising edge at the earliest and the latest register, from a clock pin
-without a driver, on the final layout of run full-c. The range includes the clock gates' own clock pins, which
-the tree reaches ahead of their registers.
+The values are the ``cell_rise`` of the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin in ``rtc_collector_ss.lib``, ``_tt.lib`` and
+``_ff.lib`` of run full-d. They give the rising edge at the earliest and the latest register,
+from a clock pin without a driver, on the final layout. The range includes the clock gates'
+own clock pins, which the tree reaches ahead of their registers.
 
 The two clocks are asynchronous. Every crossing inside the block passes a two-flop
 synchronizer or is held stable under a synchronized toggle, and each port belongs to one of
@@ -345,16 +350,20 @@ mixes the two domains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ASAP
 flip-flops have only an inverted output, so a chain of odd length returns the complement of
 what entered it.
 
-.. list-table:: Scan chains, run views-a (stitched at placement)
+.. list-table:: Scan chains, run full-d
    :header-rows: 1
 
    * - chains
      - clock
      - flip-flops
      - parity
-   * - 0 to 13
+   * - 0 to 9
      - ``core_clk``
-     - 2,220
+     - 2,247
+     - odd
+   * - 10 to 13
+     - ``core_clk``
+     - 2,246
      - even
    * - 14 and 15
      - ``fab_clk``
@@ -363,10 +372,8 @@ what entered it.
 
 The clock tree stage links the chains again in tree order and rewrites the chain list
 (``reports/scan_chains.txt``), which gives each chain's length, parity and end flip-flops.
-Take the final figures from that list. In run eco-h, of the design at ``d072530`` with
-31,540 scan flip-flops, chains 0 to 9 hold 2,247 flip-flops (odd), chains 10 to 13 hold
-2,246 (even) and chains 14 and 15 hold 43 (odd), and the shift simulation on its final
-netlist passed on all 16.
+The table comes from that list in run full-d, which holds 31,540 scan flip-flops. The shift
+simulation on the final netlist of run full-d passed on all 16 chains.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and pulse
 ``core_clk`` and ``fab_clk`` together at 100 MHz. ``scan_en`` is also the test enable of
@@ -377,38 +384,34 @@ every clock gate, so the gated registers shift with the others. In functional mo
 Power and supply drop
 ---------------------
 
-The power was taken on the final netlist with its parasitics on the testbench's
-``workload`` run (9,193 ns at the functional periods) at TT, and the static drop of each rail
-with ideal supplies at the M9 pins.
+The power was taken by the sign-off run on the final netlist with its parasitics on the
+testbench's ``workload`` run (9,267 ns at the functional periods) at TT, and the static drop
+of each rail with ideal supplies at the M9 pins.
 
-.. list-table:: Power and static drop, run full-a
+.. list-table:: Power and static drop, run full-d
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 204.1 mW
+     - 198.4 mW
    * - SRAM macros
      - 118.7 mW
    * - sequential cells
-     - 26.4 mW
+     - 27.3 mW
    * - combinational cells
-     - 36.9 mW
+     - 26.3 mW
    * - clock tree
-     - 22.2 mW
+     - 26.0 mW
    * - leakage, included above
      - 2.9 mW
    * - static drop on VDD
-     - 11.5 mV (1.64%)
+     - 12.6 mV (1.80%)
    * - static drop on VSS
-     - 13.7 mV (1.96%)
-
-Run full-c's sign-off gave 198.0 mW in total on the same workload (``power_mw`` in
-``runs/signoff.csv``) and passed its drop check (ir 2 of 2); its breakdown and its drop
-figures were not kept, so the table is that of run full-a, whose total was 3% higher.
+     - 13.4 mV (1.91%)
 
 The drops of the block and of the core's grid add, and the limit of 3% per rail is shared
-between them. With the figures above, the core's grid has 1.36% on VDD and 1.04% on VSS left
+between them. With the figures above, the core's grid has 1.20% on VDD and 1.09% on VSS left
 at the block's pins.
 
 
@@ -420,10 +423,11 @@ the same corner in a one-instance wrapper, with the functional constraints of th
 each reference pin replaced by its clock arrival, so both sides see the same arrival times
 at the ports. It gives setup and hold at the inputs and clock-to-output at the outputs, in
 ps from the clock edge at the block's clock pin. The table comes from ``make compare_views``
-on the views of run full-c (run by hand after its views were built), with the exceptions that end at internal pins (the reset pins'
-paths to their synchronizers) left out of the wrapper's constraints.
+on the views of run full-d, started after its ``make signoff`` had ended, with the exceptions
+that end at internal pins (the reset pins' paths to their synchronizers) left out of the
+wrapper's constraints.
 
-.. list-table:: Abstract minus block over every timed port of a group, run full-c (ps)
+.. list-table:: Abstract minus block over every timed port of a group, run full-d (ps)
    :header-rows: 1
 
    * - group
@@ -434,62 +438,64 @@ paths to their synchronizers) left out of the wrapper's constraints.
      - FF setup or latest
      - FF hold or earliest
    * - ingress in
-     - -60.8 to -41.8
-     - -54.8 to -40.4
-     - -45.3 to -32.7
-     - -43.2 to -31.3
-     - -36.7 to -27.6
-     - -35.5 to -26.1
+     - -57.7 to -44.4
+     - -57.8 to -46.6
+     - -43.7 to -34.1
+     - -43.7 to -35.4
+     - -35.4 to -28.2
+     - -35.6 to -29.7
    * - completions in
-     - -42.8 to -39.9
-     - -44.7 to -40.9
-     - -33.0 to -30.7
-     - -33.8 to -31.8
-     - -27.4 to -25.7
-     - -27.5 to -26.0
+     - -50.7 to -44.7
+     - -53.0 to -47.2
+     - -38.1 to -33.9
+     - -39.7 to -35.5
+     - -30.9 to -27.7
+     - -32.8 to -28.8
    * - AHB in
-     - -17.1 to -0.6
-     - -17.8 to -13.7
-     - -13.9 to -2.7
-     - -10.5 to -7.9
-     - -12.2 to -3.9
-     - -6.3 to -4.4
+     - -19.8 to -1.8
+     - -17.3 to -13.7
+     - -16.2 to -3.8
+     - -10.3 to -7.8
+     - -14.3 to -4.7
+     - -7.4 to -4.4
    * - dispatch out
-     - +22.7 to +46.6
-     - +36.3 to +63.7
-     - +14.7 to +31.8
-     - +25.8 to +43.0
-     - +10.5 to +22.2
-     - +19.7 to +31.1
+     - +9.0 to +51.8
+     - +27.8 to +68.2
+     - +5.9 to +35.6
+     - +20.1 to +47.1
+     - +4.3 to +24.3
+     - +15.3 to +33.8
    * - scatter-back out
-     - -1.7 to +22.9
-     - +21.3 to +51.1
-     - -1.1 to +15.4
-     - +15.8 to +35.9
-     - -0.5 to +11.6
-     - +12.6 to +27.5
+     - -2.5 to +22.2
+     - +21.1 to +36.5
+     - -1.4 to +14.4
+     - +15.5 to +26.8
+     - -0.9 to +10.2
+     - +12.1 to +21.6
    * - texture out
-     - +0.4 to +76.7
-     - +24.3 to +87.2
-     - +0.4 to +51.9
-     - +17.8 to +60.1
-     - +0.6 to +37.4
-     - +14.3 to +44.7
+     - -0.8 to +82.5
+     - +23.3 to +93.2
+     - -0.1 to +55.9
+     - +17.3 to +65.0
+     - +0.2 to +39.7
+     - +13.9 to +47.6
    * - AHB out
-     - -1.8 to +26.4
-     - +18.7 to +89.8
-     - +1.0 to +19.6
-     - +15.1 to +64.4
-     - +2.5 to +15.3
-     - +12.8 to +49.3
+     - -1.9 to +28.1
+     - +18.6 to +76.9
+     - +1.3 to +20.9
+     - +15.2 to +54.7
+     - +2.6 to +16.3
+     - +12.9 to +41.8
 
 At an input a negative difference means that the abstract asks for less than the block, so
 it is optimistic. At an output a positive difference means that the abstract's data leaves
-later than the block's. On the views of run full-c the abstract is optimistic at the core
-inputs by 26 to 61 ps, about 5% of the clock insertion at each corner, because it carries
-no derate. Its earliest clock-to-output is later than the block's by up to 90 ps at SS
-(texture and AHB outputs), because it has one arc per output, taken from the latest path,
-so hold at a receiving neighbour must be timed with the netlist and the SPEF.
+later than the block's. On the views of run full-d the abstract is optimistic at the core
+inputs by 44 to 58 ps at SS, 34 to 44 ps at TT and 28 to 36 ps at FF, 5 to 7% of the latest
+insertion delay of ``core_clk`` at each corner, because it carries no derate. Its earliest
+clock-to-output is later than the block's by 19 to 93 ps at SS, 15 to 65 ps at TT and 12 to
+48 ps at FF, most at the texture outputs, because it has one arc per output, taken from the
+latest path. Hold at a receiving neighbour must therefore be timed with the netlist and the
+SPEF.
 
 
 Limits of the views
@@ -509,5 +515,5 @@ Limits of the views
   and a fixed active power per macro (3.0 mW for each 256x128, 1.5 mW for each 256x64 and
   1.0 mW for each register file). The SRAM timing at SS and FF, the power and the supply drop
   rest on them and are estimates.
-- The view scripts were first tried on the unrouted stand-in of run views-a. Runs route-c and full-c built
-  every view, the SPEF among them, on the routed layout.
+- The view scripts were first tried on the unrouted stand-in of run views-a. Runs route-c,
+  full-c and full-d built every view, the SPEF among them, on the routed layout.
