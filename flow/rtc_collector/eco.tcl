@@ -116,11 +116,12 @@ set eco_sink_buffer BUFx4_ASAP7_75t_L
 # In full-d the extracted wires of 28 pins were over the 320 ps limit after the ECO's own
 # repair_design had met them on estimates: net6969, a BUFx16f driving 13 loads, ran on M2
 # and M3 down to y = 61 um and back to loads at y = 84 to 95 um; the hold cell hold15073
-# (HB4xp67) drove 17.5 fF of wire. ECO_LOAD_SPLIT=1 moves the loads over eco_load_slew_ps
-# of each such net onto a buffer at their centroid, before the setup repair and again after
-# the hold repair. In eco-l it split 58 nets, and once routed 13 of the 24 pins over the
-# limit were those buffers' inputs, at the end of the same long wires, so it is off.
-set eco_load_split [expr {[info exists ::env(ECO_LOAD_SPLIT)] ? $::env(ECO_LOAD_SPLIT) : 0}]
+# (HB4xp67) drove 17.5 fF of wire. The stage moves the loads over eco_load_slew_ps of each
+# such net onto a buffer at their centroid, before the setup repair and again after the
+# hold repair. In eco-l this left no pin over the limit at TT and FF (full-d: 14 at each),
+# but 24 at SS, 13 of them the new buffers' inputs at the end of the same long wires.
+# ECO_LOAD_SPLIT=0 leaves the loads where they are.
+set eco_load_split [expr {[info exists ::env(ECO_LOAD_SPLIT)] ? $::env(ECO_LOAD_SPLIT) : 1}]
 set eco_load_slew_ps 288.0
 set eco_load_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set eco_load_buffer_fanout 8
