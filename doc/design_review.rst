@@ -20,7 +20,9 @@ and passed: ``bench`` 16 of 16 on the RTL, coverage 3 of 3, mutants 2 of 2 with 
 listed survivors, and ``gatesim`` 24 of 24 on the synthesized and the final netlists. So
 did the sign-off run of run full-d, ``make signoff`` from an empty build at ``fbc2bf4``
 (``bench`` 16 of 16, coverage 3 of 3, mutants 2 of 2 with the same two survivors,
-``gatesim`` 24 of 24 on both netlists). The flow results name their own runs.
+``gatesim`` 24 of 24 on both netlists), and that of run eco-l, whose ECO stage changed
+the final netlist (``gatesim`` 24 of 24 on both netlists). The flow results name their own
+runs.
 
 .. list-table::
    :header-rows: 1

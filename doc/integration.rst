@@ -20,6 +20,12 @@ insertion delay, abstract against block, scan chains and power are printed by
 ``scripts/integration_tables.py`` from the build folder and the sign-off output of run
 full-d.
 
+Run eco-l took full-d's routed database through a later ECO stage and built its views
+with ``make signoff`` as well. Its abstracts give a latest ``core_clk`` insertion of
+876.3 ps at SS, 677.9 ps at TT and 562.4 ps at FF (full-d: 846.2, 660.0 and 552.0 ps), and
+``make compare_views`` on them gives every range of the abstract-against-block table within
+1 ps of full-d's.
+
 
 Views
 -----

@@ -91,3 +91,16 @@ Known limits of the views
   supply drop are estimates.
 - The views come from a layout that misses setup at SS and the items listed above; their
   figures are those of that layout.
+
+
+After release 1.0
+-----------------
+
+Later commits change the floorplan, synthesis, the tracker and bank-slice RTL, the shift
+constraints, the scan restitch, the clock-gate tree and the ECO stage, as the README lists
+under "Changes after release 1.0". Run full-d built them all from an empty ``build/`` at
+``fbc2bf4`` and met hold in both modes, routing, DRC and LVS, with setup at -43.5 ps at SS
+(``runs/full-d.rst``). Run eco-l took full-d's routed database through the ECO stage of
+``7579052`` and met the port-register window and clock-pin slew at every corner, with setup
+at -87.9 ps at SS, hold at -10.4 ps at FF and 24 slew misses at SS (``runs/eco-l.rst``).
+Neither is a release. The integration notes describe full-d's views.

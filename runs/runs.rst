@@ -802,3 +802,27 @@ placed, macros aside.
      - 1.67% final
      - 49% placed, 51.0% final
 
+   * - eco-l
+     - ``7579052`` (ECO stage with the clock-buffer Vt swap, clock-pin buffers and load split), ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a copy of full-d's build
+     - sign-off: SIGNOFF FAIL (clocks on its stale pending row only; open: slack, electrical)
+     - routed -64.3 (full-d's route); -44.7 on estimates after the repairs; final -87.9
+     - -1.9; -1.0; -7.0
+     - final +9.3 SS, +0.9 TT, -10.4 FF (3 endpoints) in both modes, after 525 hold cells of the stage
+     - 0
+     - 0 router markers; routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 168,769 final
+     - 26,005 final
+     - 1.67% final
+     - 51% final
+   * - eco-l2
+     - ``7579052``, ``make eco THREADS=8`` in a copy of eco-l's build with eco-l's ECO database as the routed one (a second round of the stage)
+     - stopped after its first extraction, before any repair, since its sign-off run could not have ended within the session
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
