@@ -52,7 +52,7 @@ The column full-c is release 1.0 (`3b2fe76`), the column full-d the latest run f
 | ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | setup -64.3 to -43.5 ps at SS; hold -22.3 / -19.5 ps to +9.6 / +7.2 ps (SS / FF); 0 router markers | port registers 58.3 to 43.9 ps at SS; 14 clock pins on buffers of their own; setup -64.3 to -87.9 ps at SS; 0 router markers | run, setup not closed |
 | detailed route, DRC | clean | routing 5 of 6: one M4 spacing marker; drc 3 of 3 | routing 6 of 6, drc 3 of 3 | routing 6 of 6, drc 3 of 3 | met |
 
-The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in full-c and full-d); `make final_checks` then runs the project's own checks on the final layout; in full-d all passed: SLVT 1.67% of 168,679 standard cells, the abstract check, the floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the final netlist, and the four-state check. `make signoff` ended with exit status 0 after 5 hours 7 minutes; its peak memory was the ECO stage's 31.2 GB.
+The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in full-c and full-d); `make final_checks` then runs the project's own checks on the final layout; in full-d all passed: SLVT 1.67% of 168,679 standard cells, the abstract check, the floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the final netlist, and the four-state check. `make signoff` ended with exit status 0 after 5 hours 7 minutes; its peak memory was the ECO stage's 31.2 GB. In eco-l the same own checks passed (SLVT 1.67% of 168,769 standard cells), and `make signoff` ended with exit status 1, from the sign-off verdict, 2 hours 45 minutes after it began in full-d's build.
 
 ## What is closed and what is open
 
@@ -60,7 +60,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_
 
 Closed in run full-d as well: detailed routing, DRC and LVS, global-route overflow, the hold-cell count (4,114), the placed setup target, and hold at every corner in both modes (which eco-l missed at FF, below). Closed in run eco-l: the port registers at every corner and clock-pin slew at TT (the clock check's items all passed), and slew at TT and FF.
 
-Open, each in `signoff/pending` with its figure:
+Open, with setup and hold, slew and the cell count in `signoff/pending`:
 
 - Setup at SS. The best figure is full-d's -43.5 ps on 130 endpoints (TNS -2.3 ns) with TT and FF met: an ingress input register into the numbering's fetched flags (`u_ingress0.input_data[121]` to `u_numbering.fetched0[0]`, -43.5 ps), the bank slices' port 0 write valid into another slice's entry clock-gate enables (-42.4 ps), `tex_ready` into the coalescer's skid clock-gate enables (-42.3 ps; the worst path after the tree and after global route) and the dispatch queue head into its output register (-39.7 ps). Eco-l's ECO stage repaired setup to the same -44.7 ps on estimates as full-d's, and its route took it to -87.9 ps (148 endpoints, TNS -7.0 ns), through setup-repair buffers whose routed wires came out far slower than estimated; with it, hold missed at FF by 10.4 ps at 3 endpoints. Earlier: eco-h -98.3 ps, full-c -89.8 ps, eco-f -124.7 ps. The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
 - Slew at SS: 24 data pins over 320 ps in eco-l (worst 436 ps), none at TT and FF (full-d: 28, 14 and 14). The pins sit at the end of long wires that the router detours on M2 and M3 (`net6969` down to y = 61 um and back), and 13 of the 24 are the inputs of the buffers that the ECO stage put at the slow loads' centroids. No capacitance miss.
