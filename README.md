@@ -121,4 +121,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 
 `scripts/rtl_equiv.sh REFERENCE_RTL REVISED_RTL` compares `rtc_numbering` (at `N_BINS`, 16 by default), `rtc_bank_slice` (at every `BANK` from 0 to 15), `rtc_dispatch` and `rtc_env_coalescer` between two RTL folders. You can take either folder from a commit with `git archive`. Each module is proven in an SBY miter by k-induction, or where induction does not close, checked from reset to a bounded depth that the result line gives. The ports must match by name and width, and every output must be equal from the first reset edge on, with `scan_en` low. Registers of the same name are paired, clock gates become clock enables on both sides, and the memory wrappers are black boxes whose read data both versions share. Undefined bits read as 0 in both versions, as in synthesis. `EQUIV_MODULES` limits the run to some of the four modules. Anything not proven, including a missing tool or a time-out, fails the run.
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 21 minutes (1,257 s) on this machine at commit `94d6ffa`, beside the sign-off run of eco-l, and passed (`ci: all checks passed`); the commits after it change ECO settings, the pending list, records and documents only, none of which CI runs. Before it, a clean clone at `641b2aa` passed in 1,186 s. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-d (`make signoff THREADS=8` from an empty `build/`), synthesis and placement took 28 minutes (synthesis 5), the clock-tree stages 29 (4 threads), global routing 49 (4 threads, 5.6 GB), detailed routing 53 (26.0 GB), the ECO stage 71 (31.2 GB), fill, GDS and the views 11, and its sign-off run 59 minutes (`-j 6`). `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default. `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` and `ECO_LOAD_SPLIT=0` turn off the ECO stage's clock-buffer Vt swap, clock-pin buffers and load split. In run eco-l the ECO stage took 84 minutes (31.8 GB, its detailed route 46 minutes) and its sign-off run 64.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 25 minutes (1,485 s) on this machine at commit `b407cf7` and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected); the commits after it change the README only. Earlier clean clones passed at `94d6ffa` in 1,257 s, beside the sign-off run of eco-l, and at `641b2aa` in 1,186 s. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-d (`make signoff THREADS=8` from an empty `build/`), synthesis and placement took 28 minutes (synthesis 5), the clock-tree stages 29 (4 threads), global routing 49 (4 threads, 5.6 GB), detailed routing 53 (26.0 GB), the ECO stage 71 (31.2 GB), fill, GDS and the views 11, and its sign-off run 59 minutes (`-j 6`). `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default. `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` and `ECO_LOAD_SPLIT=0` turn off the ECO stage's clock-buffer Vt swap, clock-pin buffers and load split. In run eco-l the ECO stage took 84 minutes (31.8 GB, its detailed route 46 minutes) and its sign-off run 64.
