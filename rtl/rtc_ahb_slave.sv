@@ -59,19 +59,23 @@ module rtc_ahb_slave (
 
   // Track the open data phase
   // This flag ignores the fab reset, so an access accepted during the reset or cut by it
-  // still gets its error afterwards. It clears only on our own HREADYOUT, because HREADY
-  // may be held high by the bus while this slave is in reset. With both domains in reset
-  // the flag is set, so it never starts unknown and an access cut by both resets still
-  // ends with ERROR; a slave that is not addressed has its response ignored by the bus.
+  // still gets its error afterwards. It clears on our own HREADYOUT, because HREADY may be
+  // held high by the bus while this slave is in reset. With both domains in reset it also
+  // clears at an edge with HREADY high at which no address phase was accepted, nor at the
+  // edge before. The flag thus becomes known at power-up, and a master that parks IDLE
+  // transfers on this slave gets OKAY after the release, while an access accepted during
+  // both resets, or cut by them while HREADY stays low, still ends with ERROR.
   logic power_up;
   logic open_next;
   logic open;
+  logic select_q;
 
   assign power_up = reset && core_in_reset;
-  assign open_next = select || (open && !ahb_hreadyout) || power_up;
+  assign open_next = select || (open && !ahb_hreadyout && !(power_up && ahb_hready && !select_q));
 
   always_ff @(posedge clk) begin
     open <= open_next;
+    select_q <= select;
   end
 
   // Check for an open request

@@ -4,7 +4,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+cells = 310000                 # ceiling: twice the planned size, corrected at trial synthesis to about
+                               # 155,000 cells (N_BINS 16 gave 150,336; the first plan of 50,000 was too low)
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail, as a share of the supply
