@@ -646,7 +646,10 @@ in reset, with one exception. When the first cycle of an ERROR response is shown
 cycle before edge 2, the second cycle (both outputs high) is shown in the cycle after edge
 2, and the outputs drop at edge 3. AHB-Lite requires the second cycle to follow the first
 directly, and the access has then ended. At power-up, when the fabric logic starts from an
-unknown state, both outputs are known from edge 3.
+unknown state, both outputs are known from edge 3, provided that ``ahb_hready`` is high at
+one ``fab_clk`` edge or more while both domains are in reset, as on a bus whose master
+is held in reset with the block. Otherwise the first response after the release can be an
+ERROR.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -771,6 +774,13 @@ A reset of the fabric domain alone:
 - ends with ERROR, after release, an access whose address phase was accepted during the
   reset or that the reset interrupted before its ERROR response began. Such an access may
   or may not have taken effect.
+
+A reset of both domains, as at power-up, ends with ERROR, after release, an access whose
+address phase was accepted while both domains were in reset, and an access that the resets
+interrupted while ``ahb_hready`` stayed low. Any other data phase of the slave ends at the
+first ``fab_clk`` edge in both resets at which ``ahb_hready`` is high and no address phase
+was accepted at that edge or the edge before. A master that parks IDLE transfers on the
+slave therefore gets a zero-wait OKAY from the cycle after release edge 2.
 
 After either reset ends, the first access or transfer may come in the first cycle in which
 the port is ready.

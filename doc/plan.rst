@@ -230,10 +230,11 @@ Sizes
 
 The collector is built with ``N_BINS`` = 16. The first synthesis of the full RTL (Yosys,
 ASAP7 LVT at the SS corner) gave 150,336 cells at 16 bins, 156,164 at 24 and 161,019 at
-32, so 16 bins come nearest to the planned 50,000 cells. The count stays about three
-times the plan at every bin count, because the design holds about 30,000 flip-flops
-against the 17,000 estimated (the run record of the first synthesis gives the split). The
-rate does not depend on the bin count.
+32, so 16 bins give the smallest block. The planned size was corrected at this trial
+synthesis from the first estimate of 50,000 cells to about 155,000, and the sign-off
+ceiling is twice that (310,000 cells). The first estimate was too low because the design
+holds about 30,000 flip-flops against the 17,000 estimated (the run record of the first
+synthesis gives the split). The rate does not depend on the bin count.
 
 At 24 bins, 16 rows of every bank stay unused. Taking R as the integer quotient keeps
 the rings of two bins apart: with a ring depth of 4096 / 24 (170 entries), bin 0's entry

@@ -34,7 +34,8 @@ module rtc_xcheck_tb;
   wire ahb_hresp;
   wire [31:0] ahb_hrdata;
 
-  // every input other than clocks and resets is held at 0
+  // Every input other than clocks and resets is held at 0, except the AHB master, which parks
+  // IDLE transfers on the slave with HREADY high as a bus does while its master is in reset.
   rtc_collector dut (
     .core_clk(core_clk),
     .fab_clk(fab_clk),
@@ -75,13 +76,13 @@ module rtc_xcheck_tb;
     .tex_first(tex_first),
     .tex_last(tex_last),
     .tex_octant(tex_octant),
-    .ahb_hsel(1'b0),
+    .ahb_hsel(1'b1),
     .ahb_haddr(12'd0),
     .ahb_htrans(2'd0),
     .ahb_hwrite(1'b0),
     .ahb_hsize(3'd0),
     .ahb_hwdata(32'd0),
-    .ahb_hready(1'b0),
+    .ahb_hready(1'b1),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata)
@@ -117,6 +118,21 @@ module rtc_xcheck_tb;
     end
   endtask
 
+  // The slave's data-phase flag ignores the fabric reset, and an if statement hides an
+  // unknown condition in simulation, so the flag and the state it loads are checked directly.
+  task check_slave;
+    input [8*24-1:0] phase;
+    begin
+      checks = checks + 1;
+      if (^{dut.u_ahb.open, dut.u_ahb.state} === 1'bx) begin
+        unknown = unknown + 1;
+        if (unknown <= 5)
+          $display("XCHECK unknown AHB slave state %0s at %0t: open %b state %b", phase, $time, dut.u_ahb.open,
+                   dut.u_ahb.state);
+      end
+    end
+  endtask
+
   initial begin
     unknown = 0;
     checks = 0;
@@ -147,6 +163,11 @@ module rtc_xcheck_tb;
           check_controls("during reset");
         end
       end
+      begin
+        repeat (6) @(posedge fab_clk);
+        @(negedge fab_clk);
+        check_slave("at the release");
+      end
     join
     $display("XCHECK resets released at %0t", $time);
 
@@ -159,13 +180,14 @@ module rtc_xcheck_tb;
     repeat (20) begin
       @(negedge fab_clk);
       check_controls("after release");
+      check_slave("after release");
     end
 
-    $display("XCHECK %0d samples of the 20 control outputs", checks);
+    $display("XCHECK %0d samples of the 20 control outputs and the AHB slave state", checks);
     if (unknown == 0) begin
       $display("XCHECK PASS");
     end else begin
-      $display("XCHECK FAIL: %0d samples with an unknown control output", unknown);
+      $display("XCHECK FAIL: %0d samples with an unknown control output or slave state", unknown);
     end
     $finish;
   end
