@@ -198,6 +198,9 @@ data holds until the transfer. The collector places no such rule on its inputs.
      - 3
      - direction octant of the batch
 
+On the ``disp_``, ``sb_`` and ``tex_`` ports the fields of a slot whose valid bit is 0 are
+undefined, and its ``sb_final`` bit is 0.
+
 .. list-table:: AHB-Lite slave (west edge, ``fab_clk``)
    :header-rows: 1
 
@@ -342,10 +345,15 @@ has waited at least the bin's ``AGE_LIMIT`` cycles since it became readable, or 
 ``CONTROL.flush`` is 1. The age of a bin is measured from the first ray of its oldest group
 of 32; after a full wave leaves, the next group starts with the next readable ray.
 Eligible bins leave oldest first; of two equally old bins the lower bin number leaves first.
+Rays accepted at the same edge are equally old, whichever port took them.
 
 A wave holds the 32 oldest rays of its bin, or, when it leaves by age or flush with fewer
 than 32 readable rays, all of its readable rays. A ray that is still inside its fixed delay
-never leaves early. Waves start at least four cycles apart.
+never leaves early. A wave that leaves by age or flush takes the rays that are readable
+when its first beat is requested. With the collector idle, these are the rays of its bin
+accepted at least 18 cycles before the edge at which the first beat is registered on the
+``disp_`` port, so a ray that joins a waiting wave late can reach the port 18 cycles
+after its acceptance. Waves start at least four cycles apart.
 
 A wave of n rays leaves as ceil(n / 2) beats on consecutive accepted transfers of the
 ``disp_`` port, with ``disp_first`` on the first beat, ``disp_last`` on the last (both on a
@@ -364,7 +372,11 @@ Environment lookups
 A record with ``env`` also sends a lookup entry to the octant given by its ``sign`` field.
 Each octant holds up to 64 entries. An octant is eligible to leave when it holds 32
 entries, when its oldest entry has waited at least ``ENV_AGE_LIMIT`` cycles, or while
-``CONTROL.flush`` is 1. Eligible octants leave oldest first; ties go to the lower octant.
+``CONTROL.flush`` is 1. An entry has waited one cycle when it can first be picked, so
+``ENV_AGE_LIMIT`` 0 and 1 act alike. With the collector idle, the entry of a ray accepted
+at edge a is registered on the ``tex_`` port at edge a + 18 + max(``ENV_AGE_LIMIT``, 1).
+Eligible octants leave oldest first; ties go to the lower octant. Rays accepted at the same
+edge are equally old, whichever port took them.
 A batch holds the 32 oldest entries of the octant, or all of them when it has fewer.
 
 A batch of n entries leaves as ceil(n / 2) beats, with ``tex_first``, ``tex_last`` and
@@ -376,6 +388,15 @@ An octant that holds 64 entries stalls ingress when an accepted record needs it.
 collector sustains 2 rays per cycle on ingress with up to 25% of the rays carrying ``env``
 while ``tex_ready`` stays high. With a larger share, or with ``tex_ready`` low, ingress
 slows down. No ray or entry is ever lost.
+
+The rate is measured with every output ready, on originating waves of 16 rays that each go
+to one of 8 bins, the bins taken in turn, and with completions returned as dispatch beats.
+Ingress and dispatch then run at exactly 2.0000 rays per cycle over 6,144 cycles (the
+testbench's workload run). With each ray sent to a random one of the same 8 bins, ingress
+refuses an offer now and then: 16 runs (run bins-random) gave 1.9990 to 2.0000 rays per
+cycle in and 1.9961 to 2.0003 out. A returned beat then holds completions of two waves,
+which is outside the completion tracker's condition below, and completions and tokens ran
+at 1.78 to 1.83 per cycle.
 
 
 Completions and scatter-back tokens
@@ -775,12 +796,12 @@ A reset of the fabric domain alone:
   reset or that the reset interrupted before its ERROR response began. Such an access may
   or may not have taken effect.
 
-A reset of both domains, as at power-up, ends with ERROR, after release, an access whose
-address phase was accepted while both domains were in reset, and an access that the resets
-interrupted while ``ahb_hready`` stayed low. Any other data phase of the slave ends at the
+A reset of both domains, as at power-up, ends an open data phase of the slave at the
 first ``fab_clk`` edge in both resets at which ``ahb_hready`` is high and no address phase
-was accepted at that edge or the edge before. A master that parks IDLE transfers on the
-slave therefore gets a zero-wait OKAY from the cycle after release edge 2.
+was accepted at that edge or the edge before. Every other access whose address phase was
+accepted while both domains were in reset, or that the resets interrupted, ends with ERROR
+after the release. A master that parks IDLE transfers on the slave gets a zero-wait OKAY
+from the cycle after release edge 2.
 
 After either reset ends, the first access or transfer may come in the first cycle in which
 the port is ready.

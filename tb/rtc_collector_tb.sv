@@ -331,6 +331,9 @@ module rtc_collector_tb;
   int ahb_idle_percent;
   int ahb_errors_seen;
   int ahb_interrupted;
+  bit ahb_park_check;
+  int park_edges_checked;
+  int park_first_edges;
 
   // Ingress stimulus
 
@@ -384,6 +387,7 @@ module rtc_collector_tb;
   int stream_env_slot;
   int stream_wave_size;
   int stream_starved;
+  bit stream_random_keys;
 
   function automatic void pool_reset();
     wave_pool.delete();
@@ -495,6 +499,7 @@ module rtc_collector_tb;
 
   function automatic void fill_stream_offers();
     int wave;
+    key_t key;
     logic [127:0] pair[2];
     if (offer_busy[0] || offer_busy[1] || stream_count >= stream_total)
       return;
@@ -515,8 +520,8 @@ module rtc_collector_tb;
       k = stream_count + port;
       if (k % 4 == 0)
         stream_env_slot = random.below(4);
-      pair[port] = build_ray(stream_wave, (k % stream_wave_size) == stream_wave_size - 1, stream_keys[k % stream_keys.size()],
-                             (k % 4) == stream_env_slot);
+      key = stream_keys[stream_random_keys ? random.below(stream_keys.size()) : k % stream_keys.size()];
+      pair[port] = build_ray(stream_wave, (k % stream_wave_size) == stream_wave_size - 1, key, (k % 4) == stream_env_slot);
       offer_busy[port] = 1'b1;
       offer_record[port] = pair[port];
       offer_together[port] = port == 1;
@@ -1306,6 +1311,7 @@ module rtc_collector_tb;
   always @(posedge fab_clk) begin
     bit gated;
     bit entering;
+    int release_edge;
     fab_edge++;
     if (test_mode) begin
       gated = !fab_rst_n;
@@ -1325,6 +1331,21 @@ module rtc_collector_tb;
         fail($sformatf("ahb_hreadyout %b, ahb_hresp %b while the fabric logic is in reset", ahb_hreadyout, ahb_hresp));
     end
     fab_was_gated = gated;
+
+    // check the data phase of a parked IDLE
+    if (ahb_park_check && !gated && !ahb_active && fab_edge > FAB_PORT_EDGES + 1) begin
+      release_edge = 0;
+      while (release_edge < 16 && fab_pin_seen[release_edge])
+        release_edge++;
+      park_edges_checked++;
+      if (release_edge == (test_mode ? 1 : FAB_LOGIC_EDGES + 1))
+        park_first_edges++;
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("parked IDLE not answered with a zero-wait OKAY: hreadyout %b, hresp %b at fabric edge %0d%s (test mode %0d)",
+                       ahb_hreadyout, ahb_hresp, fab_edge,
+                       release_edge < 16 ? $sformatf(", release edge %0d", release_edge) : "", test_mode));
+    end
+
     if (!gated && fab_ready_pending && ahb_hreadyout) begin
       fab_first_ready_edge = fab_edge;
       fab_ready_pending = 1'b0;
@@ -1522,6 +1543,111 @@ module rtc_collector_tb;
         end
       join
     end
+  endtask
+
+  // Resets with the master parked
+
+  // distance from t to the nearest rising edge of a clock
+  function automatic real edge_distance(real t, real first_edge, real period);
+    real phase;
+    phase = t - first_edge - period * $floor((t - first_edge) / period);
+    return phase < period - phase ? phase : period - phase;
+  endfunction
+
+  // Raise both pins after their low lengths, counted from now. The bus holds HREADY high
+  // until the fabric logic has left reset, then HREADY follows ahb_hreadyout again.
+  task automatic park_release(int core_edges, int fab_edges);
+    int checked;
+    bit access_open;
+    checked = park_first_edges;
+    access_open = 1'b0;
+    fork
+      begin
+        repeat (core_edges) @(posedge core_clk);
+        #(core_offset());
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (fab_edges) @(posedge fab_clk);
+        #(fab_offset());
+        fab_rst_n = 1'b1;
+        #(0.02);
+        access_open = ahb_active;
+        if (test_mode && !ahb_active && (!ahb_hreadyout || ahb_hresp))
+          fail($sformatf("test mode: hreadyout %b, hresp %b just after fab_rst_n rose, expected 1 and 0", ahb_hreadyout,
+                         ahb_hresp));
+        while (fab_in_reset)
+          fab_step();
+        hready_forced = 1'b0;
+      end
+    join
+    while (core_in_reset || fab_in_reset)
+      core_step();
+    fab_step(CORE_LATE_FAB_CYCLES + 1);
+    if (!access_open && park_first_edges != checked + 1)
+      fail("no parked IDLE was judged at the first edge after the fabric reset");
+  endtask
+
+  // Power up with the master parked on the slave. The shape is minimum, long_core,
+  // long_fab or test_mode, the last at the minimum lengths.
+  task automatic park_power_up();
+    string shape;
+    int core_edges;
+    int fab_edges;
+    if (!$value$plusargs("power_up=%s", shape))
+      shape = "minimum";
+    core_edges = CORE_RESET_MIN;
+    fab_edges = FAB_RESET_MIN;
+    if (shape == "long_core")
+      core_edges += random.range(10, 40);
+    else if (shape == "long_fab")
+      fab_edges += random.range(6, 16);
+    else if (shape == "test_mode")
+      test_mode = 1'b1;
+    else if (shape != "minimum")
+      fail($sformatf("unknown power-up shape %s", shape));
+    ahb_idle_percent = 100;
+    ahb_park_check = 1'b1;
+    hready_forced = 1'b1;
+    note($sformatf("power-up %s: pins low across %0d core and %0d fabric edges, IDLE parked with HREADY high", shape,
+                   core_edges, fab_edges));
+    park_release(core_edges, fab_edges);
+    test_mode = 1'b0;
+    ahb_park_check = 1'b0;
+    ahb_idle_percent = 0;
+    core_step(4);
+  endtask
+
+  // Drop both pins within 600 ps, the core pin first unless fab_first, and hold each low for
+  // its length from the later fall. Keep the second fall at least 30 ps off the edges of its
+  // own clock, because the synchronizer and this bench may sample a pin that changes in the
+  // same time step differently.
+  task automatic park_reset(bit fab_first, int core_edges = CORE_RESET_MIN, int fab_edges = FAB_RESET_MIN);
+    real gap;
+    gap = 0.05 + 0.45 * real'(random.below(1000)) / 1000.0;
+    hready_forced = 1'b1;
+    if (fab_first) begin
+      @(posedge fab_clk);
+      #(fab_offset());
+      fab_rst_n = 1'b0;
+      if (edge_distance($realtime + gap, 1.0, core_period) < 0.03)
+        gap += 0.06;
+      #(gap);
+      core_rst_n = 1'b0;
+    end else begin
+      @(posedge core_clk);
+      #(core_offset());
+      core_rst_n = 1'b0;
+      if (edge_distance($realtime + gap, 1.0 + fab_phase, fab_period) < 0.03)
+        gap += 0.06;
+      #(gap);
+      fab_rst_n = 1'b0;
+    end
+    core_resets++;
+    fab_resets++;
+    note($sformatf("reset park: %0s pin first, the other %0.3f ns later, low across %0d core and %0d fabric edges (test mode %0d)",
+                   fab_first ? "fabric" : "core", gap, core_edges, fab_edges, test_mode));
+    park_release(core_edges, fab_edges);
   endtask
 
   // Common procedures
@@ -1748,9 +1874,8 @@ module rtc_collector_tb;
     end
   endtask
 
-  // reset, then read the bin count from the map
-  task automatic start_run();
-    logic [31:0] data;
+  // release both resets after power-up
+  task automatic power_up();
     fab_step(10);
     fork
       begin
@@ -1765,6 +1890,11 @@ module rtc_collector_tb;
     join
     fab_step(4);
     core_step(4);
+  endtask
+
+  // read the bin count from the map
+  task automatic start_run();
+    logic [31:0] data;
     reg_read(ADDR_ID, data, 2);
     for (int count = MAX_BINS; count >= 16; count--) begin
       int id;
@@ -1784,6 +1914,7 @@ module rtc_collector_tb;
   // Runs
 
   task automatic test_workload();
+    string bin_order;
     int bin_list[$];
     int uses_min;
     longint start_edge;
@@ -1797,6 +1928,10 @@ module rtc_collector_tb;
     real completion_rate;
     real token_rate;
     deadline_ns = 60000.0;
+    if (!$value$plusargs("bins=%s", bin_order))
+      bin_order = "turn";
+    if (bin_order != "turn" && bin_order != "random")
+      fail($sformatf("unknown bin order %s", bin_order));
 
     bin_list = '{3, 4, 9, 12, 17, 22, 26, 31};
     foreach (bin_list[i])
@@ -1812,8 +1947,9 @@ module rtc_collector_tb;
     stream_wave_size = 16;
     stream_total = 16 * 4 * WAVES;
     stream_count = 0;
-    note($sformatf("workload: %0d rays in waves of %0d, 8 bins in turn, 25%% env, completions as returned beats",
-                   stream_total, stream_wave_size));
+    stream_random_keys = bin_order == "random";
+    note($sformatf("workload: %0d rays in waves of %0d, 8 bins %0s, 25%% env, completions as returned beats",
+                   stream_total, stream_wave_size, bin_order == "random" ? "at random" : "in turn"));
     ingress_mode = INGRESS_STREAM;
 
     // measure from a quarter of the stream to its end
@@ -1827,6 +1963,13 @@ module rtc_collector_tb;
     stream_starved = 0;
     cmpl_ready_low_cycles = 0;
     ingress_stall_cycles = 0;
+    // End a window of random bins at the edge that takes the last ray, since a refused offer
+    // can push that edge just past a step of 256 cycles.
+    if (stream_random_keys) begin
+      while ((stream_count < stream_total || offer_busy[0] || offer_busy[1]) && $realtime < deadline_ns - 5000.0)
+        core_step();
+      note($sformatf("workload: bins at random, the last ray was taken at core edge %0d", last_accept_edge));
+    end
     while (stream_count < stream_total) begin
       core_step(256);
       if (stream_count % 2048 < 512)
@@ -1835,7 +1978,7 @@ module rtc_collector_tb;
       if ($realtime > deadline_ns - 5000.0)
         break;
     end
-    window = core_edge - start_edge;
+    window = stream_random_keys ? last_accept_edge - start_edge : core_edge - start_edge;
     ingress_rate = real'(total_rays_in - start_in) / real'(window);
     dispatch_rate = real'(total_rays_out - start_out) / real'(window);
     completion_rate = real'(total_completions - start_completions) / real'(window);
@@ -1849,10 +1992,16 @@ module rtc_collector_tb;
     $display("FIGURE tokens_per_cycle %0.4f", token_rate);
     $display("FIGURE steady_start_ns %0.1f", real'(start_edge) * core_period);
     $display("FIGURE steady_end_ns %0.1f", real'(core_edge) * core_period);
-    if (ingress_rate < 2.0)
-      fail($sformatf("ingress sustained %0.4f rays per cycle, below 2", ingress_rate));
-    if (dispatch_rate < 1.99)
-      fail($sformatf("dispatch sustained %0.4f rays per cycle, below 2", dispatch_rate));
+
+    // The rate is stated for bins in turn, so random bins are only measured.
+    if (stream_random_keys) begin
+      note("workload: bins at random, the ingress and dispatch bars are not applied");
+    end else begin
+      if (ingress_rate < 2.0)
+        fail($sformatf("ingress sustained %0.4f rays per cycle, below 2", ingress_rate));
+      if (dispatch_rate < 1.99)
+        fail($sformatf("dispatch sustained %0.4f rays per cycle, below 2", dispatch_rate));
+    end
 
     ingress_mode = INGRESS_DIRECTED;
     drain("workload drain");
@@ -3373,6 +3522,73 @@ module rtc_collector_tb;
     measure_bank_reads($sformatf("reset %s", kind));
   endtask
 
+  task automatic test_reset_park();
+    int resets;
+    deadline_ns = $realtime + 60000.0;
+    ahb_idle_percent = 100;
+    ahb_park_check = 1'b1;
+
+    // both resets from idle, one pin held longer
+    note("reset park: resets of both domains from idle, IDLE parked with HREADY high");
+    park_reset(1'b0, CORE_RESET_MIN + random.range(10, 40), FAB_RESET_MIN);
+    park_reset(1'b1, CORE_RESET_MIN, FAB_RESET_MIN + random.range(6, 16));
+    resets = 2;
+
+    reset_setup(1'b1);
+    note($sformatf("reset park: resets of both domains from traffic at %0d core and %0d fabric edges", CORE_RESET_MIN,
+                   FAB_RESET_MIN));
+    for (int mode = 0; mode < 2; mode++) begin
+      int id;
+      logic [11:0] address;
+      ahb_access_t access;
+      test_mode = 1'(mode);
+      core_step(4);
+
+      // reset from traffic, both orders
+      for (int round = 0; round < 4; round++) begin
+        run_cycles(random.range(60, 400), $sformatf("reset park test mode %0d round %0d", mode, round));
+        park_reset(round % 2 == 1);
+        resets++;
+        reset_setup(1'b1);
+        check_configuration();
+      end
+
+      // take an address phase in both resets, then let HREADY follow the slave again
+      address = ADDR_BIN_TABLE + 12'(4 * (29 + mode));
+      run_cycles(random.range(60, 400), $sformatf("reset park test mode %0d access", mode));
+      note($sformatf("reset park: address phase in both resets (test mode %0d)", mode));
+      fork
+        park_reset(mode == 1);
+        begin
+          while (core_rst_n || fab_rst_n)
+            fab_step();
+          fab_step(3);
+          ahb_issue(mode == 0, address, table_word(1'b1, 5'(mode), 3'd5, 10'h280), id);
+          while (!(ahb_active && ahb_current.request.id == id))
+            fab_step();
+          hready_forced = 1'b0;
+        end
+      join
+      resets++;
+      ahb_wait(id, access);
+      if (!access.error)
+        fail($sformatf("address phase taken in both resets (test mode %0d) did not end with ERROR", mode));
+      reset_setup(1'b1);
+      check_configuration();
+      reg_check(address);
+    end
+    test_mode = 1'b0;
+    core_step(4);
+
+    // drain and count
+    run_cycles(400, "reset park final traffic");
+    set_readies(100, 100, 100);
+    drain("reset park");
+    check_counters("reset park");
+    note($sformatf("reset park: %0d resets of both domains after power-up, %0d parked IDLE data phases judged, %0d refused accesses",
+                   resets, park_edges_checked, ahb_errors_seen));
+  endtask
+
   // Main
 
   initial begin
@@ -3463,6 +3679,7 @@ module rtc_collector_tb;
     stream_env_slot = 0;
     stream_wave_size = 16;
     stream_starved = 0;
+    stream_random_keys = 1'b0;
     bank_pairs = 0;
     bank_pair_run = 0;
     bank_pair_longest = 0;
@@ -3523,6 +3740,9 @@ module rtc_collector_tb;
     ahb_idle_percent = 0;
     ahb_errors_seen = 0;
     ahb_interrupted = 0;
+    ahb_park_check = 1'b0;
+    park_edges_checked = 0;
+    park_first_edges = 0;
 
     // read plusargs
     if (!$value$plusargs("test=%s", test_name))
@@ -3543,6 +3763,10 @@ module rtc_collector_tb;
     pool_reset();
     launcher_reset();
 
+    if (test_name == "reset_both" || test_name == "reset_park")
+      park_power_up();
+    else
+      power_up();
     start_run();
     case (test_name)
       "workload": test_workload();
@@ -3554,7 +3778,11 @@ module rtc_collector_tb;
       "sequence": test_sequence();
       "reset_core": test_reset("core");
       "reset_fab": test_reset("fab");
-      "reset_both": test_reset("both");
+      "reset_both": begin
+        test_reset("both");
+        test_reset_park();
+      end
+      "reset_park": test_reset_park();
       "status": test_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
