@@ -124,5 +124,5 @@ so it can read slightly above 2. Completions and tokens fall to 1.78 to 1.83 per
 because a returned dispatch beat now holds completions of two waves, often of one parity,
 which is outside the completion tracker's condition for two per cycle (Interface
 specification, Completions and scatter-back tokens). The ingress stall counter of the
-bench reads 0 in every run, since in stream mode the bench does not count an offer that
-waits, so the lost cycles are read from the window length only.
+bench reads 0 in every run and does not see these cycles, so they are read from the
+window length only.
