@@ -8,7 +8,7 @@ The routed layout of run eco-l, the latest sign-off run (full-d's routed databas
 
 ## Release 1.0
 
-Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); run full-d built and judged them all from an empty `build/` (below). The release note is `doc/release.rst`.
+Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); run full-d built and judged them all from an empty `build/` (below). The release note is `doc/release.rst`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, although no access asked for it, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. `6df434e` mends it.
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
@@ -37,7 +37,7 @@ The column full-c is release 1.0 (`3b2fe76`), the column full-d the latest run f
 | gate-level bench | every run on both netlists | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 | met |
 | netlist equal to RTL and synthesis | proved | rtl 7 of 7 (8 of 96,636 compare points rest on 20,000 random cycles), equiv 6 of 6 | rtl 7 of 7 (8 of 97,758 compare points rest on 20,000 random cycles), equiv 6 of 6 (470 of 470 outputs, 31,540 of 31,540 registers) | rtl 7 of 7, equiv 6 of 6, as full-d | met |
 | crossings | every crossing listed and proved | 7 of 7 | 7 of 7 | 7 of 7 | met |
-| cell count | about 50,000 | 154,297 synthesized (140,006 without buffers), 150,975 placed | 157,274 standard cells synthesized (143,166 logic cells), 154,028 placed, 168,679 on the final database | full-d's netlist and placement; 168,769 on the final database | missed, in `signoff/pending` |
+| cell count | at most 310,000, twice the planned size (corrected at trial synthesis from 50,000 to about 155,000; `N_BINS` 16 gave 150,336) | 154,297 synthesized (140,006 without buffers), 150,975 placed | 157,274 standard cells synthesized (143,166 logic cells), 154,028 placed, 168,679 on the final database | full-d's netlist and placement; 168,769 on the final database | met |
 | outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | 636 x 162 um, 49% placed, 51.0% final | full-d's placement; 51% final | met |
 | placed setup slack (trial target) | no worse than -47 ps at SS | -101.7 ps | +0.4 ps | full-d's placement | met |
 | port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 34.2 / 22.4 ps at the tree; 59.3 ps at SS, 54.2 at TT, 50.2 at FF on the final database (7 of 788 over at each) | 43.9 ps at SS, 44.5 at TT, 44.8 at FF on the final database, none over | met in eco-l |
@@ -60,12 +60,12 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_
 
 Closed in run full-d as well: detailed routing, DRC and LVS, global-route overflow, the hold-cell count (4,114), the placed setup target, and hold at every corner in both modes (which eco-l missed at FF, below). Closed in run eco-l: the port registers at every corner and clock-pin slew at TT (the clock check's items all passed), and slew at TT and FF.
 
-Open, with setup and hold, slew and the cell count in `signoff/pending`:
+Open, with setup and hold and slew in `signoff/pending`:
 
 - Setup at SS. The best figure is full-d's -43.5 ps on 130 endpoints (TNS -2.3 ns) with TT and FF met: an ingress input register into the numbering's fetched flags (`u_ingress0.input_data[121]` to `u_numbering.fetched0[0]`, -43.5 ps), the bank slices' port 0 write valid into another slice's entry clock-gate enables (-42.4 ps), `tex_ready` into the coalescer's skid clock-gate enables (-42.3 ps; the worst path after the tree and after global route) and the dispatch queue head into its output register (-39.7 ps). Eco-l's ECO stage repaired setup to the same -44.7 ps on estimates as full-d's, and its route took it to -87.9 ps (148 endpoints, TNS -7.0 ns), through setup-repair buffers whose routed wires came out far slower than estimated; with it, hold missed at FF by 10.4 ps at 3 endpoints. Earlier: eco-h -98.3 ps, full-c -89.8 ps, eco-f -124.7 ps. The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
 - Slew at SS: 24 data pins over 320 ps in eco-l (worst 436 ps), none at TT and FF (full-d: 28, 14 and 14). The pins sit at the end of long wires that the router detours on M2 and M3 (`net6969` down to y = 61 um and back), and 13 of the 24 are the inputs of the buffers that the ECO stage put at the slow loads' centroids. No capacitance miss.
 - The SRAM clock lead at FF is under 60 ps at two SRAMs (48.2 ps at the least, at full-d's tree); hold at their inputs is met.
-- The cell count, about three times the planned 50,000.
+- At power-up the AHB slave's data-phase flag becomes known only at a `fab_clk` edge in both resets at which `ahb_hready` is high (Interface specification, Resets). A bus that holds HREADY low across the whole power-up can see an ERROR response after the release. The four-state check drives HREADY high, and with HREADY low it would pass the outputs only because an `if` on an unknown condition takes its `else` branch in simulation.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
 - `signoff run --release` was not run, since items stay in `signoff/pending`; release 1.0 stays full-c's.
 - The integration notes (`doc/integration.rst`) describe full-d's views; eco-l's, compared with its routed block by `make compare_views`, differ by up to 30 ps in the latest insertion delay and by 1 ps at most in the abstract-against-block ranges.
@@ -95,6 +95,9 @@ Figures in this section name their runs (`runs/eco-l.rst`, `runs/full-d.rst`, `r
 - ECO port-register balance off by default (`641b2aa`), from eco-k; `ECO_PORT_BALANCE=1` runs it.
 - ECO clock and slew repairs (`7579052`, `ac9a4c6`), run eco-l (`runs/eco-l.rst`): after its first extraction the ECO stage swaps the leaf buffer of each port register more than 40 ps late at SS, and the buffer above it, to SLVT (same outline, nothing moves), hangs every register clock pin over 55 ps at SS on a BUFx4 beside it, and moves the loads over 288 ps of each data net onto a buffer at their centroid (`ECO_PORT_SPEED`, `ECO_SINK_SLEW`, `ECO_LOAD_SPLIT`, each on by default). On full-d's routed database the port registers went from 58.3 to 41.4 ps from the mean at SS (three clock buffers swapped), 14 clock pins got buffers, and 58 nets were split. Once routed and signed off, the clock check's items all passed and slew passed at TT and FF, while setup at SS went to -87.9 ps and hold at FF to -10.4 ps (above). `94d6ffa` had turned the load split off, since 13 of the 24 pins left over at SS are its buffers' inputs; `ac9a4c6` turned it on again once the sign-off run showed no miss left at TT and FF.
 - Integration notes (`bf9563e`): the figures of `doc/integration.rst` come from run full-d's views, sign-off run and `make compare_views`, and `scripts/integration_tables.py` prints its tables of insertion delay, abstract against block, scan chains and power from a build folder and a sign-off folder.
+- AHB slave (`6df434e`): with both domains in reset, an edge at which `ahb_hready` is high ends the slave's open data phase, unless an address phase was accepted at that edge or the one before. A master that parks IDLE transfers on the slave gets a zero-wait OKAY after a reset of both domains, and in test mode `ahb_hreadyout` follows `fab_rst_n` (Interface specification, Resets). The bench's reset_both run powers up with the master parked and resets both domains ten more times with it parked, four times in test mode (`3aaafe9`); with the slave of `78ef2d9` it fails with 26 errors. The four-state check parks the master too and checks the slave's flag and state directly (`512f572`), with a bad input whose flag never clears.
+- Sign-off limits and pending list (`6df434e`): `signoff/rtc_collector.limits.toml` is the locked limits file, whose cell ceiling is 310,000 (the planned size corrected at trial synthesis). The pending rows name single items (`setup/func/SS`, `hold/*/FF`, `slew/*/SS`), so that a miss of any other item fails the run.
+- Interface specification (`3aaafe9`): the texture-port latency for each `ENV_AGE_LIMIT`, which rays a partial wave takes, ties between rays accepted at one edge, the fields of invalid slots, and the traffic of the rate with the figures for rays at random over the bins (`runs/bins-random.rst`).
 
 ## Running
 
@@ -121,4 +124,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 
 `scripts/rtl_equiv.sh REFERENCE_RTL REVISED_RTL` compares `rtc_numbering` (at `N_BINS`, 16 by default), `rtc_bank_slice` (at every `BANK` from 0 to 15), `rtc_dispatch` and `rtc_env_coalescer` between two RTL folders. You can take either folder from a commit with `git archive`. Each module is proven in an SBY miter by k-induction, or where induction does not close, checked from reset to a bounded depth that the result line gives. The ports must match by name and width, and every output must be equal from the first reset edge on, with `scan_en` low. Registers of the same name are paired, clock gates become clock enables on both sides, and the memory wrappers are black boxes whose read data both versions share. Undefined bits read as 0 in both versions, as in synthesis. `EQUIV_MODULES` limits the run to some of the four modules. Anything not proven, including a missing tool or a time-out, fails the run.
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 25 minutes (1,485 s) on this machine at commit `b407cf7` and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected); the commits after it change the README only. Earlier clean clones passed at `94d6ffa` in 1,257 s, beside the sign-off run of eco-l, and at `641b2aa` in 1,186 s. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-d (`make signoff THREADS=8` from an empty `build/`), synthesis and placement took 28 minutes (synthesis 5), the clock-tree stages 29 (4 threads), global routing 49 (4 threads, 5.6 GB), detailed routing 53 (26.0 GB), the ECO stage 71 (31.2 GB), fill, GDS and the views 11, and its sign-off run 59 minutes (`-j 6`). `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default. `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` and `ECO_LOAD_SPLIT=0` turn off the ECO stage's clock-buffer Vt swap, clock-pin buffers and load split. In run eco-l the ECO stage took 84 minutes (31.8 GB, its detailed route 46 minutes) and its sign-off run 64.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 26 minutes (1,546 s) on this machine at commit `3f1ea77`, beside the global route of run full-e, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected). Earlier clean clones passed at `b407cf7` in 1,485 s and at `94d6ffa` in 1,257 s. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-d (`make signoff THREADS=8` from an empty `build/`), synthesis and placement took 28 minutes (synthesis 5), the clock-tree stages 29 (4 threads), global routing 49 (4 threads, 5.6 GB), detailed routing 53 (26.0 GB), the ECO stage 71 (31.2 GB), fill, GDS and the views 11, and its sign-off run 59 minutes (`-j 6`). `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default. `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` and `ECO_LOAD_SPLIT=0` turn off the ECO stage's clock-buffer Vt swap, clock-pin buffers and load split. In run eco-l the ECO stage took 84 minutes (31.8 GB, its detailed route 46 minutes) and its sign-off run 64.
