@@ -12,6 +12,10 @@ Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff T
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
+## Layout of the current RTL: run full-e
+
+The AHB slave's repair (`6df434e`) changes the RTL, so every layout and sign-off figure below comes from an earlier RTL (run eco-l at `7579052`, run full-d at `fbc2bf4`). Run full-e is `make views THREADS=8` and then `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` at `6df434e`; at this commit it has not ended, so the current RTL has no sign-off result yet. Its stages so far (logs of the run): global route overflow 0 with setup -22.4 ps at SS and hold -4.4 ps at FF after its repair, detailed route without a marker, and the ECO stage's repairs on estimates at -29.3 ps at SS with hold met.
+
 ## Latest sign-off: run eco-l
 
 Run eco-l is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at `7579052` in a copy of run full-d's build (`runs/eco-l.rst`). `7579052` changes only the ECO stage, so every stage up to the detailed route is full-d's and the ECO stage and all after it ran again. The ECO stage now brings late port registers earlier by the Vt of their clock buffers, hangs clock pins with too much slew on buffers of their own, and moves the slow loads of long data nets onto new buffers. Its sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 25 passed; failed: clocks; open: slack, electrical`: every item of the clock check passed (port registers 43.9, 44.5 and 44.8 ps from the mean at SS, TT and FF, clock-pin slew 50.7 ps at TT), and the check failed only on its pending row, which `ac9a4c6` removes. The clock check alone, run again at `ac9a4c6` on the same layout (`signoff run --only clocks --out build/signoff/clocks`), ended `PASS  clocks  16 of 16 items passed`. Slew misses fell from 28, 14 and 14 pins at SS, TT and FF to 24, 0 and 0, but setup at SS got worse once routed (-87.9 ps against full-d's -43.5 ps) and hold missed at FF by 10.4 ps at 3 endpoints. The design is **not signed off**. A checkout of `ac9a4c6` runs eco-l's flow: its ECO settings differ from `7579052`'s in a comment only, which makes `make` redo the ECO stage with the same settings.
