@@ -104,7 +104,10 @@ under "Changes after release 1.0". Run full-d built them all from an empty ``bui
 (``runs/full-d.rst``). Run eco-l took full-d's routed database through the ECO stage of
 ``7579052`` and met the port-register window and clock-pin slew at every corner, with setup
 at -87.9 ps at SS, hold at -10.4 ps at FF and 24 slew misses at SS (``runs/eco-l.rst``).
-Neither is a release. The integration notes describe full-d's views.
+Run full-e built the RTL with the AHB slave's repair (below) from an empty ``build/`` at
+``6df434e`` and met every clock item, hold in both modes, routing, DRC and LVS, with setup
+at -40.7 ps at SS and slew misses at SS, TT and FF (``runs/full-e.rst``). None of these runs
+is a release.
 
 Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both
 domains, power-up included, although no access asked for it. A master that parks IDLE

@@ -826,3 +826,15 @@ placed, macros aside.
      -
      -
      -
+   * - full-e
+     - ``6df434e`` to ``f2d8837`` (testbench, checks and documents only), ``make views THREADS=8`` and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build
+     - sign-off: SIGNOFF FAIL (slack on its empty hold row, electrical on slew at TT and FF, which no row named)
+     - placed -49.0; after the setup recheck -9.6; after global route -22.4; routed -70.7; -29.3 on estimates after the ECO repairs; final -40.7
+     - -0.3; -0.05; -0.4; -2.6; -0.55; -0.75
+     - final +3.1 SS, +7.9 TT, +6.1 FF in both modes
+     - 0
+     - 0 router markers; routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 156,722 synthesized, 153,638 placed, 167,775 final
+     - 25,911 final
+     - 1.54% final
+     - 49% placed, 51% final

@@ -2,77 +2,74 @@
 
 `rtc_collector` is the ray-termination and miss-shader collector of one ray-tracing core. It takes terminated rays from the traversal cluster on two 128-bit ports, numbers each ray within its originating wave, sorts the rays into bins by miss shader and payload layout, and sends each bin to the shader wave launcher as waves of up to 32 rays on a 256-bit port. Rays that need an environment lookup also leave, grouped by direction octant, on the texture port. Completions come back in any order, and scatter-back tokens leave in each wave's sequence order. It is built flat in ASAP7 at 1.06 GHz (943 ps) with 16 `fakeram_256x128` bank SRAMs, two `fakeram_256x64` octant SRAMs and two `fakeregfile_128x64` register files.
 
-![Routed layout, run eco-l](runs/eco-l-routed.png)
+![Routed layout, run full-e](runs/full-e-routed.png)
 
-The routed layout of run eco-l, the latest sign-off run (full-d's routed database through the ECO stage of `7579052`; macros labelled, wiring drawn by its busiest layer, the clock tree on top): the 16 bank SRAMs stand in eight pairs along the north edge with the bank slices between them, the ingress and numbering logic below the north pins at the centre, dispatch and the wave builder west of the south pins, the tracker east of them with its two register files back to back, and the coalescer with its octant SRAMs at the east end. Full-d's routed layout is `runs/full-d-routed.png`, its placed layout by unit `runs/full-d-place.png` and its global-route congestion `runs/full-d-congestion.png`; eco-l shares its placement and global route.
+The routed layout of run full-e, the latest sign-off run and the first layout of the current RTL (macros labelled, wiring drawn by its busiest layer, the clock tree on top): the 16 bank SRAMs stand in eight pairs along the north edge with the bank slices between them, the ingress and numbering logic below the north pins at the centre, dispatch and the wave builder west of the south pins, the tracker east of them with its two register files back to back, and the coalescer with its octant SRAMs at the east end. Its placed layout by unit is `runs/full-e-place.png` and its global-route congestion `runs/full-e-congestion.png`.
 
 ## Release 1.0
 
-Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); run full-d built and judged them all from an empty `build/` (below). The release note is `doc/release.rst`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, although no access asked for it, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. `6df434e` mends it.
+Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); runs full-d and full-e built and judged them from an empty `build/` (below). The release note is `doc/release.rst`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, although no access asked for it, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. `6df434e` mends it.
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
-## Layout of the current RTL: run full-e
+## Latest sign-off: run full-e
 
-The AHB slave's repair (`6df434e`) changes the RTL, so every layout and sign-off figure below comes from an earlier RTL (run eco-l at `7579052`, run full-d at `fbc2bf4`). Run full-e is `make views THREADS=8` and then `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` at `6df434e`; at this commit it has not ended, so the current RTL has no sign-off result yet. Its stages so far (logs of the run): global route overflow 0 with setup -22.4 ps at SS and hold -4.4 ps at FF after its repair, detailed route without a marker, and the ECO stage's repairs on estimates at -29.3 ps at SS with hold met.
+Run full-e is `make views THREADS=8` and then `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a new checkout of `6df434e`, the first with the AHB slave's repair (`runs/full-e.rst`). Before the sign-off run the checkout moved to `f2d8837`, which changes only the testbench, the four-state check and documents; every stage is stamped with the content of its inputs and none ran again. It ran from 18:26 to 00:24 UTC, with 31.9 GB peak (the ECO stage).
 
-## Latest sign-off: run eco-l
+Its sign-off run, judged with the pending rows narrowed to single items, ended `SIGNOFF FAIL rtc_collector (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Slack failed only because its `hold/*/FF` row had nothing under it (hold met at every corner in both modes, +3.1 ps at SS) while setup at SS, -40.7 ps on 44 endpoints, the best figure so far, stood under its row. Electrical failed on slew at TT (4 pins) and FF (1 pin), which no row named, besides 30 pins at SS under their row. Every clock item passed (port registers 33.0, 33.1 and 35.6 ps from the mean at SS, TT and FF, clock-pin slew 47.1 ps at TT), and so did routing, DRC, LVS, IR, power, gatesim, rtl, equiv and crossings. After the run the pending list took rows for slew at TT and FF with full-e's figures, and lost the hold row. `make final_checks` passed. The design is **not signed off**.
 
-Run eco-l is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at `7579052` in a copy of run full-d's build (`runs/eco-l.rst`). `7579052` changes only the ECO stage, so every stage up to the detailed route is full-d's and the ECO stage and all after it ran again. The ECO stage now brings late port registers earlier by the Vt of their clock buffers, hangs clock pins with too much slew on buffers of their own, and moves the slow loads of long data nets onto new buffers. Its sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 25 passed; failed: clocks; open: slack, electrical`: every item of the clock check passed (port registers 43.9, 44.5 and 44.8 ps from the mean at SS, TT and FF, clock-pin slew 50.7 ps at TT), and the check failed only on its pending row, which `ac9a4c6` removes. The clock check alone, run again at `ac9a4c6` on the same layout (`signoff run --only clocks --out build/signoff/clocks`), ended `PASS  clocks  16 of 16 items passed`. Slew misses fell from 28, 14 and 14 pins at SS, TT and FF to 24, 0 and 0, but setup at SS got worse once routed (-87.9 ps against full-d's -43.5 ps) and hold missed at FF by 10.4 ps at 3 endpoints. The design is **not signed off**. A checkout of `ac9a4c6` runs eco-l's flow: its ECO settings differ from `7579052`'s in a comment only, which makes `make` redo the ECO stage with the same settings.
+`signoff run --only slack,electrical` on the same layout with the new rows was started at `37db84d` (`build/signoff/rows`); its result is below under "What is closed and what is open".
 
-## Previous sign-off: run full-d
+## Earlier sign-offs: runs eco-l and full-d
 
-Run full-d is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a new checkout (`runs/full-d.rst`). It started at `da069aa` (synthesis to global route); the checkout moved to `641b2aa` before the ECO stage (the ECO stage's port-register balance off by default) and to `fbc2bf4` before the sign-off run (the routing row left the pending list). Between these commits only ECO settings, the pending list and records changed, and every stage is stamped with the content of its inputs, so its stages are those that a clean run at `fbc2bf4` makes. It ran from 18:50 to 23:52 UTC plus the own checks, with 31.2 GB peak (the ECO stage) and 26.0 GB in the detailed route.
-
-Its sign-off run ended `SIGNOFF OPEN rtc_collector (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`record` wrote its figures to `runs/signoff.csv`, which now holds eco-l's). Routing, DRC and LVS passed, hold passed at every corner in both modes, and the three open checks had rows in `signoff/pending` (the clocks row left it after eco-l). The design is **not signed off**.
-
-Before it, run eco-h (`d072530`, from comb-1's routed database) ended `SIGNOFF FAIL ...: failed: lvs, record; open: routing, slack, clocks, electrical` (`runs/eco-h.rst`).
+Run full-d (`runs/full-d.rst`) was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` at `fbc2bf4`, before the AHB slave's repair. It ended `SIGNOFF OPEN ... open: slack, clocks, electrical`, with setup -43.5 ps at SS, hold met in both modes, port registers 59.3 ps from the mean at SS and 28, 14 and 14 slew misses at SS, TT and FF. Run eco-l (`runs/eco-l.rst`) took full-d's routed database through the ECO stage of `7579052` (the clock-buffer Vt swap, clock-pin buffers and load split) and ended `SIGNOFF FAIL ... failed: clocks; open: slack, electrical`, on a clocks row that its clock items had left empty; it met the clock items and slew at TT and FF (24 misses at SS), with setup -87.9 ps at SS and hold -10.4 ps at FF.
 
 ## Targets against results
 
-The column full-c is release 1.0 (`3b2fe76`), the column full-d the latest run from an empty `build/` (at `fbc2bf4`), and the column eco-l the latest sign-off run (at `7579052`, on full-d's routed database). Figures come from each run's sign-off run unless a stage is named.
+The column full-c is release 1.0 (`3b2fe76`), the column full-d the run from an empty `build/` before the AHB slave's repair (at `fbc2bf4`), and the column full-e the latest run, from an empty `build/` at `6df434e`. Run eco-l's figures are in `runs/eco-l.rst`. Figures come from each run's sign-off run unless a stage is named.
 
-| target | specification | full-c (release 1.0) | full-d (`fbc2bf4`) | eco-l (`7579052`) | state |
+| target | specification | full-c (release 1.0) | full-d (`fbc2bf4`) | full-e (`6df434e`) | state |
 |---|---|---|---|---|---|
 | sustained ingress and dispatch rate | 2 rays per cycle | 2.000 and 2.000 in the bench and in the gate-level runs on the final netlist | 2.0000 and 2.0000 in the bench and in each of the four gate-level workload runs on the final netlist | 2.0000 and 2.0000 in the bench and in each of the four gate-level workload runs on the final netlist | met |
-| completions and tokens | 2 per cycle (DR-1) | 2.000 and 2.000 | 2.0000 and 2.0000, bench and final netlist | 2.0000 and 2.0000, bench and final netlist | met |
+| completions and tokens | 2 per cycle (DR-1) | 2.000 and 2.000 | 2.0000 and 2.0000, bench and final netlist | 2.0000 and 2.0000, bench | met |
 | bank read, request to dispatch register | at most 6 cycles, equal for every bank | 6 for all 16 start banks, bench and final netlist | 6 (minimum and maximum 6) in the bench and in the four gate-level workload runs on the final netlist | 6 (minimum and maximum 6) in the bench and in every gate-level run on the final netlist (44 runs with a bank read) | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (99.5% lines, 98.3% branches, 29 of 30, 19 of 20) | bench 16 of 16, coverage 3 of 3 (99.5% lines, 98.4% branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed survivors) | as full-d (99.5% lines, 98.4% branches, 29 of 30, 19 of 20) | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (99.5% lines, 98.3% branches, 29 of 30, 19 of 20) | bench 16 of 16, coverage 3 of 3 (99.5% lines, 98.4% branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed survivors) | bench 16 of 16, coverage 3 of 3 (99.5% lines, 98.4% branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed survivors) | met |
 | gate-level bench | every run on both netlists | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 | met |
-| netlist equal to RTL and synthesis | proved | rtl 7 of 7 (8 of 96,636 compare points rest on 20,000 random cycles), equiv 6 of 6 | rtl 7 of 7 (8 of 97,758 compare points rest on 20,000 random cycles), equiv 6 of 6 (470 of 470 outputs, 31,540 of 31,540 registers) | rtl 7 of 7, equiv 6 of 6, as full-d | met |
+| netlist equal to RTL and synthesis | proved | rtl 7 of 7 (8 of 96,636 compare points rest on 20,000 random cycles), equiv 6 of 6 | rtl 7 of 7 (8 of 97,758 compare points rest on 20,000 random cycles), equiv 6 of 6 (470 of 470 outputs, 31,540 of 31,540 registers) | rtl 7 of 7 (8 of 97,761 compare points rest on 20,000 random cycles), equiv 6 of 6 | met |
 | crossings | every crossing listed and proved | 7 of 7 | 7 of 7 | 7 of 7 | met |
-| cell count | at most 310,000, twice the planned size (corrected at trial synthesis from 50,000 to about 155,000; `N_BINS` 16 gave 150,336) | 154,297 synthesized (140,006 without buffers), 150,975 placed | 157,274 standard cells synthesized (143,166 logic cells), 154,028 placed, 168,679 on the final database | full-d's netlist and placement; 168,769 on the final database | met |
-| outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | 636 x 162 um, 49% placed, 51.0% final | full-d's placement; 51% final | met |
-| placed setup slack (trial target) | no worse than -47 ps at SS | -101.7 ps | +0.4 ps | full-d's placement | met |
-| port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 34.2 / 22.4 ps at the tree; 59.3 ps at SS, 54.2 at TT, 50.2 at FF on the final database (7 of 788 over at each) | 43.9 ps at SS, 44.5 at TT, 44.8 at FF on the final database, none over | met in eco-l |
-| clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | 91.3 ps, 9 of 31,540 pins over | 50.7 ps, no pin over | met in eco-l |
-| SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | 48.2 to 81.9 ps at the tree (two SRAMs under 60 ps) | full-d's tree | missed at two SRAMs (hold at their inputs met) |
-| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 4,114: 2,770 tree, 111 shift mode, 726 global route, 507 ECO stage | full-d's 3,607 up to global route and 525 in the ECO stage | met |
-| global-route overflow | none | 0 on every layer | 0 on every layer | full-d's global route | met |
-| setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | -43.5 ps at SS (130 of 65,897 endpoints, TNS -2.3 ns), +67.3 ps at TT, +127.8 ps at FF | -87.9 ps at SS (148 endpoints, TNS -7.0 ns), +63.9 ps at TT, +125.1 ps at FF | missed at SS, in `signoff/pending` |
-| hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | +9.6 ps at SS, +14.7 at TT, +7.2 at FF in both modes | +9.3 ps at SS, +0.9 at TT, -10.4 at FF (3 endpoints) in both modes | met in full-d, missed at FF in eco-l, in `signoff/pending` |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | 39 slew misses at SS (worst 370 ps), no capacitance miss, every port buffered | 28 slew misses at SS (worst 426 ps), 14 at TT and 14 at FF; no capacitance miss | 24 slew misses at SS (worst 436 ps), none at TT and FF; no capacitance miss | slew missed at SS, in `signoff/pending` |
-| LVS, IR drop, power | clean, at most 3% | LVS 7 of 7, IR 2 of 2, power 4 of 4 | LVS 7 of 7, IR 2 of 2 (1.91%), power 4 of 4 (198.4 mW) | LVS 7 of 7, IR 2 of 2, power 4 of 4 (198.4 mW) | met |
-| ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | setup -64.3 to -43.5 ps at SS; hold -22.3 / -19.5 ps to +9.6 / +7.2 ps (SS / FF); 0 router markers | port registers 58.3 to 43.9 ps at SS; 14 clock pins on buffers of their own; setup -64.3 to -87.9 ps at SS; 0 router markers | run, setup not closed |
+| cell count | at most 310,000, twice the planned size (corrected at trial synthesis from 50,000 to about 155,000; `N_BINS` 16 gave 150,336) | 154,297 synthesized (140,006 without buffers), 150,975 placed | 157,274 standard cells synthesized (143,166 logic cells), 154,028 placed, 168,679 on the final database | 156,722 standard cells synthesized (143,204 without buffers), 153,638 placed, 167,775 on the final database | met |
+| outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | 636 x 162 um, 49% placed, 51.0% final | 636 x 162 um, 49% placed, 51% final | met |
+| placed setup slack (trial target) | no worse than -47 ps at SS | -101.7 ps | +0.4 ps | -49.0 ps (a 32-bit counter's carry chain; -9.6 ps after the tree) | met in full-d, missed by 2 ps in full-e |
+| port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 34.2 / 22.4 ps at the tree; 59.3 ps at SS, 54.2 at TT, 50.2 at FF on the final database (7 of 788 over at each) | 30.1 / 25.8 ps at the tree; 33.0 ps at SS, 33.1 at TT, 35.6 at FF on the final database, none over | met in full-e |
+| clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | 91.3 ps, 9 of 31,540 pins over | 47.1 ps, no pin over | met in full-e |
+| SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | 48.2 to 81.9 ps at the tree (two SRAMs under 60 ps) | 42.6 to 89.3 ps at the tree (two SRAMs under 60 ps) | missed at two SRAMs (hold at their inputs met) |
+| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 4,114: 2,770 tree, 111 shift mode, 726 global route, 507 ECO stage | 2,744 tree, 49 shift mode, 342 ECO stage (the global route's repair not counted) | met |
+| global-route overflow | none | 0 on every layer | 0 on every layer | 0 on every layer | met |
+| setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | -43.5 ps at SS (130 of 65,897 endpoints, TNS -2.3 ns), +67.3 ps at TT, +127.8 ps at FF | -40.7 ps at SS (44 of 65,899 endpoints, TNS -0.75 ns), +66.3 ps at TT, +126.0 ps at FF | missed at SS, in `signoff/pending` |
+| hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | +9.6 ps at SS, +14.7 at TT, +7.2 at FF in both modes | +3.1 ps at SS, +7.9 at TT, +6.1 at FF in both modes | met |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | 39 slew misses at SS (worst 370 ps), no capacitance miss, every port buffered | 28 slew misses at SS (worst 426 ps), 14 at TT and 14 at FF; no capacitance miss | 30 slew misses at SS (worst 519 ps), 4 at TT and 1 at FF; no capacitance miss | slew missed, in `signoff/pending` |
+| LVS, IR drop, power | clean, at most 3% | LVS 7 of 7, IR 2 of 2, power 4 of 4 | LVS 7 of 7, IR 2 of 2 (1.91%), power 4 of 4 (198.4 mW) | LVS 7 of 7, IR 2 of 2 (1.92%), power 4 of 4 (197.8 mW) | met |
+| ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | setup -64.3 to -43.5 ps at SS; hold -22.3 / -19.5 ps to +9.6 / +7.2 ps (SS / FF); 0 router markers | setup -70.7 to -40.7 ps at SS; hold -8.7 to +6.1 ps at FF; port registers 47.2 to 33.0 ps at SS; 0 router markers | run, setup not closed |
 | detailed route, DRC | clean | routing 5 of 6: one M4 spacing marker; drc 3 of 3 | routing 6 of 6, drc 3 of 3 | routing 6 of 6, drc 3 of 3 | met |
 
-The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in full-c and full-d); `make final_checks` then runs the project's own checks on the final layout; in full-d all passed: SLVT 1.67% of 168,679 standard cells, the abstract check, the floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the final netlist, and the four-state check. `make signoff` ended with exit status 0 after 5 hours 7 minutes; its peak memory was the ECO stage's 31.2 GB. In eco-l the same own checks passed (SLVT 1.67% of 168,769 standard cells), and `make signoff` ended with exit status 1, from the sign-off verdict, 2 hours 45 minutes after it began in full-d's build.
+The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in full-c, full-d and full-e); `make final_checks` then runs the project's own checks on the final layout. In full-e all passed: SLVT 1.54% of 167,775 standard cells, the abstract check, the floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the final netlist, and the four-state check. `make signoff` ended with exit status 2 (make's, from the sign-off verdict) after the sign-off run's 71 minutes; `make views` before it had taken 4 hours 46 minutes.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_protocol.rst`), the design review table (`doc/design_review.rst`), the Murphi models of the completion protocol, the RTL at `N_BINS` = 16 with its registered core reset copies, the testbench with its reference model, both mode SDCs, synthesis with every register named after the RTL, floorplan and power grid, scan insertion and relinking in tree order, placement with the synthesis buffers removed and a buffer at each port, the clock tree with gates at their registers, hold repair in both modes, the scan-enable tree repaired in every repair, global routing without overflow, detailed routing, the ECO stage that routes the block again, fill, GDS and the hand-off views, with the integration notes (`doc/integration.rst`).
 
-Closed in run full-d as well: detailed routing, DRC and LVS, global-route overflow, the hold-cell count (4,114), the placed setup target, and hold at every corner in both modes (which eco-l missed at FF, below). Closed in run eco-l: the port registers at every corner and clock-pin slew at TT (the clock check's items all passed), and slew at TT and FF.
+Closed in run full-e, from an empty `build/` with the current RTL: detailed routing, DRC and LVS, global-route overflow, hold at every corner in both modes, the port registers and clock-pin slew (every clock item), the cell ceiling, IR drop and power.
 
-Open, with setup and hold and slew in `signoff/pending`:
+Open, each but the placed trial target, the SRAM clock lead, the AHB power-up condition and the mutants with a row in `signoff/pending`:
 
-- Setup at SS. The best figure is full-d's -43.5 ps on 130 endpoints (TNS -2.3 ns) with TT and FF met: an ingress input register into the numbering's fetched flags (`u_ingress0.input_data[121]` to `u_numbering.fetched0[0]`, -43.5 ps), the bank slices' port 0 write valid into another slice's entry clock-gate enables (-42.4 ps), `tex_ready` into the coalescer's skid clock-gate enables (-42.3 ps; the worst path after the tree and after global route) and the dispatch queue head into its output register (-39.7 ps). Eco-l's ECO stage repaired setup to the same -44.7 ps on estimates as full-d's, and its route took it to -87.9 ps (148 endpoints, TNS -7.0 ns), through setup-repair buffers whose routed wires came out far slower than estimated; with it, hold missed at FF by 10.4 ps at 3 endpoints. Earlier: eco-h -98.3 ps, full-c -89.8 ps, eco-f -124.7 ps. The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
-- Slew at SS: 24 data pins over 320 ps in eco-l (worst 436 ps), none at TT and FF (full-d: 28, 14 and 14). The pins sit at the end of long wires that the router detours on M2 and M3 (`net6969` down to y = 61 um and back), and 13 of the 24 are the inputs of the buffers that the ECO stage put at the slow loads' centroids. No capacitance miss.
-- The SRAM clock lead at FF is under 60 ps at two SRAMs (48.2 ps at the least, at full-d's tree); hold at their inputs is met.
+- Setup at SS: -40.7 ps on 44 endpoints (TNS -0.75 ns) in full-e, the best figure so far, with TT and FF met. The worst paths are `tex_ready` into the coalescer's skid clock-gate enables (-40.7 ps) and the bank slices' port 0 write valid into another slice's entry clock-gate enables (-26.4 ps in the ECO stage's timing). Earlier: full-d -43.5 ps, eco-l -87.9 ps, eco-h -98.3 ps, full-c -89.8 ps. The ECO stage's route moves setup by up to 43 ps from its estimates (full-e -29.3 to -40.7 ps, eco-l -44.7 to -87.9 ps). The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
+- Slew: 30, 4 and 1 data pins over 320 ps at SS, TT and FF in full-e (worst 519 ps at SS, at `eco_r1a_load_buffer_11/A`); eco-l had 24, 0 and 0. The worst pins are the inputs of the buffers that the ECO stage puts at the centroids of long nets' slow loads, at the end of wires that the router detours on M2 and M3. A repeater on the detoured wire, or routing those nets on M4 and above, was not tried. No capacitance miss.
+- Placed setup at SS with ideal clocks: -49.0 ps in full-e, 2 ps beyond the trial target of -47 ps, on the carry chain of one 32-bit counter (`u_counters.count[8]`); the tree stage's repair took it to -9.6 ps. Full-d met it (+0.4 ps) with its own netlist, synthesized before the AHB slave's repair in a checkout at another path.
+- The SRAM clock lead at FF is under 60 ps at two SRAMs (42.6 ps at the least, at full-e's tree); hold at their inputs is met.
 - At power-up the AHB slave's data-phase flag becomes known only at a `fab_clk` edge in both resets at which `ahb_hready` is high (Interface specification, Resets). A bus that holds HREADY low across the whole power-up can see an ERROR response after the release. The four-state check drives HREADY high, and with HREADY low it would pass the outputs only because an `if` on an unknown condition takes its `else` branch in simulation.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
 - `signoff run --release` was not run, since items stay in `signoff/pending`; release 1.0 stays full-c's.
-- The integration notes (`doc/integration.rst`) describe full-d's views; eco-l's, compared with its routed block by `make compare_views`, differ by up to 30 ps in the latest insertion delay and by 1 ps at most in the abstract-against-block ranges.
+- The integration notes (`doc/integration.rst`) describe full-d's views, from before the AHB slave's repair, not full-e's.
 
 ## Changes after release 1.0
 
@@ -128,4 +125,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 
 `scripts/rtl_equiv.sh REFERENCE_RTL REVISED_RTL` compares `rtc_numbering` (at `N_BINS`, 16 by default), `rtc_bank_slice` (at every `BANK` from 0 to 15), `rtc_dispatch` and `rtc_env_coalescer` between two RTL folders. You can take either folder from a commit with `git archive`. Each module is proven in an SBY miter by k-induction, or where induction does not close, checked from reset to a bounded depth that the result line gives. The ports must match by name and width, and every output must be equal from the first reset edge on, with `scan_en` low. Registers of the same name are paired, clock gates become clock enables on both sides, and the memory wrappers are black boxes whose read data both versions share. Undefined bits read as 0 in both versions, as in synthesis. `EQUIV_MODULES` limits the run to some of the four modules. Anything not proven, including a missing tool or a time-out, fails the run.
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 26 minutes (1,546 s) on this machine at commit `3f1ea77`, beside the global route of run full-e, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected). Earlier clean clones passed at `b407cf7` in 1,485 s and at `94d6ffa` in 1,257 s. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-d (`make signoff THREADS=8` from an empty `build/`), synthesis and placement took 28 minutes (synthesis 5), the clock-tree stages 29 (4 threads), global routing 49 (4 threads, 5.6 GB), detailed routing 53 (26.0 GB), the ECO stage 71 (31.2 GB), fill, GDS and the views 11, and its sign-off run 59 minutes (`-j 6`). `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default. `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` and `ECO_LOAD_SPLIT=0` turn off the ECO stage's clock-buffer Vt swap, clock-pin buffers and load split. In run eco-l the ECO stage took 84 minutes (31.8 GB, its detailed route 46 minutes) and its sign-off run 64.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 26 minutes (1,546 s) on this machine at commit `3f1ea77`, beside the global route of run full-e, and passed (`ci: all checks passed`; bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the two listed survivors, every bad input failed as expected). Earlier clean clones passed at `b407cf7` in 1,485 s and at `94d6ffa` in 1,257 s. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-e (`make views THREADS=8` and `make signoff THREADS=8` from an empty `build/`), synthesis and placement took about 34 minutes, the clock-tree stages 32 (4 threads), global routing 56 (4 threads, 5.6 GB), detailed routing 60 (25.9 GB), the ECO stage 91 (31.9 GB), fill, GDS and the views about 12, and its sign-off run 71 minutes (`-j 6`, 25.7 GB). `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default. `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` and `ECO_LOAD_SPLIT=0` turn off the ECO stage's clock-buffer Vt swap, clock-pin buffers and load split. In run eco-l the ECO stage took 84 minutes (31.8 GB, its detailed route 46 minutes) and its sign-off run 64.
