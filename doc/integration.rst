@@ -9,22 +9,22 @@ specification gives what the block does at its ports and registers. These notes 
 you need to place, connect and time it.
 
 Release 1.0 is run full-c (commit ``3b2fe76``). These notes describe the views of the later
-run full-d, a ``make signoff`` from an empty ``build/`` at commit ``fbc2bf4``, whose
-``make views`` built them from the final database after the ECO stage and fill. That layout
-did **not** sign off. Its sign-off run ended OPEN, with setup at -43.5 ps at SS and the clock
-and electrical checks open, so its timing figures are those of a block that still misses
-these limits. Every figure below names the run that made it. Run views-a is the placed
-database of an earlier netlist with fill added, on which the view scripts were first tried,
-and run route-c is the routed database of run full-b without its ECO stage. The tables of
-insertion delay, abstract against block, scan chains and power are printed by
-``scripts/integration_tables.py`` from the build folder and the sign-off output of run
-full-d.
+run full-e, which ran ``make views`` and then ``make signoff`` from an empty ``build/`` at
+commit ``6df434e``. ``make views`` built them from the final database after the ECO stage and
+fill. The checkout moved to ``f2d8837`` before the sign-off run, and because that commit
+changes only the testbench, the checks and documents, no stage ran again. That layout did
+**not** sign off. Its sign-off run ended FAIL, with setup at -40.7 ps at SS and slew over the
+limit at 30 pins at SS, 4 at TT and 1 at FF, while the clock check passed. Its timing figures
+are therefore those of a block that still misses these limits. Every figure below names the
+run that made it. Run views-a is the placed database of an earlier netlist with fill added,
+on which the view scripts were first tried, and run route-c is the routed database of run
+full-b without its ECO stage. The tables of insertion delay, abstract against block, scan
+chains and power are printed by ``scripts/integration_tables.py`` from the build folder and
+the sign-off output of run full-e.
 
-Run eco-l took full-d's routed database through a later ECO stage and built its views
-with ``make signoff`` as well. Its abstracts give a latest ``core_clk`` insertion of
-876.3 ps at SS, 677.9 ps at TT and 562.4 ps at FF (full-d: 846.2, 660.0 and 552.0 ps), and
-``make compare_views`` on them gives every range of the abstract-against-block table within
-1 ps of full-d's.
+Against the views of the previous run from an empty build, full-d (commit ``fbc2bf4``), the
+latest insertion delay of ``core_clk`` is 28 to 34 ps shorter at each corner and that of
+``fab_clk`` 9 to 11 ps longer.
 
 
 Views
@@ -68,7 +68,7 @@ The timing abstract of each corner is written in a session that loads that corne
 because with several corners loaded every model takes the slow corner's clock-to-output. It
 is written from the functional constraints without ``set_driving_cell`` (the session sets
 ``timing_model_view``), because ``write_timing_model`` adds the driving cell to every arc.
-The session stops if a driver is still set. Run full-d wrote 852 pins and 1,162 arcs at
+The session stops if a driver is still set. Run full-e wrote 852 pins and 1,162 arcs at
 each corner.
 
 
@@ -80,7 +80,7 @@ edge, on M5 at the north and south edges and on M4 at the east and west edges. P
 block with its origin on the 48 nm grid of the M4 and M5 tracks in both directions, so that
 every pin lies on a track of the core. ``make check_abstract`` places it at (30.24, 30.24) um.
 
-.. list-table:: Pin sides, run full-d
+.. list-table:: Pin sides, run full-e
    :header-rows: 1
 
    * - edge
@@ -174,7 +174,7 @@ the core can route over the block on M8 between the straps and on M9 between the
      - 21.6
      - mesh and supply pins
 
-In run full-d the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
+In run full-e the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
 multiples of 21.6 um, and the VDD pins 29 straps at x = 7.76 um plus multiples of 21.6 um,
 each from y = 2.151 to 159.849 um. The block's M8 straps lie at y = 5.36 um (VSS) and
 7.76 um (VDD) plus multiples of 21.6 um.
@@ -199,25 +199,25 @@ and you must not add the insertion delay again with ``set_clock_latency``. The a
 gives the insertion delay as its ``min_clock_tree_path`` and ``max_clock_tree_path``, which
 you can use to balance the core's tree.
 
-.. list-table:: Insertion delay in the abstract, run full-d (ps)
+.. list-table:: Insertion delay in the abstract, run full-e (ps)
    :header-rows: 1
 
    * - corner
      - ``core_clk``
      - ``fab_clk``
    * - SS
-     - 553.1 to 846.2
-     - 66.9 to 73.8
+     - 536.5 to 818.1
+     - 74.0 to 84.8
    * - TT
-     - 433.6 to 660.0
-     - 52.8 to 58.7
+     - 412.9 to 628.5
+     - 58.4 to 67.9
    * - FF
-     - 366.1 to 552.0
-     - 44.5 to 49.6
+     - 341.3 to 518.0
+     - 48.9 to 58.3
 
 The values are the ``cell_rise`` of the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin in ``rtc_collector_ss.lib``, ``_tt.lib`` and
-``_ff.lib`` of run full-d. They give the rising edge at the earliest and the latest register,
+``_ff.lib`` of run full-e. They give the rising edge at the earliest and the latest register,
 from a clock pin without a driver, on the final layout. The range includes the clock gates'
 own clock pins, which the tree reaches ahead of their registers.
 
@@ -356,7 +356,7 @@ mixes the two domains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ASAP
 flip-flops have only an inverted output, so a chain of odd length returns the complement of
 what entered it.
 
-.. list-table:: Scan chains, run full-d
+.. list-table:: Scan chains, run full-e
    :header-rows: 1
 
    * - chains
@@ -371,15 +371,19 @@ what entered it.
      - ``core_clk``
      - 2,246
      - even
-   * - 14 and 15
+   * - 14
+     - ``fab_clk``
+     - 44
+     - even
+   * - 15
      - ``fab_clk``
      - 43
      - odd
 
 The clock tree stage links the chains again in tree order and rewrites the chain list
 (``reports/scan_chains.txt``), which gives each chain's length, parity and end flip-flops.
-The table comes from that list in run full-d, which holds 31,540 scan flip-flops. The shift
-simulation on the final netlist of run full-d passed on all 16 chains.
+The table comes from that list in run full-e, which holds 31,541 scan flip-flops. The shift
+simulation on the final netlist of run full-e passed on all 16 chains.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and pulse
 ``core_clk`` and ``fab_clk`` together at 100 MHz. ``scan_en`` is also the test enable of
@@ -390,34 +394,34 @@ every clock gate, so the gated registers shift with the others. In functional mo
 Power and supply drop
 ---------------------
 
-The power was taken by the sign-off run on the final netlist with its parasitics on the
+The sign-off run of full-e took the power on the final netlist with its parasitics on the
 testbench's ``workload`` run (9,267 ns at the functional periods) at TT, and the static drop
 of each rail with ideal supplies at the M9 pins.
 
-.. list-table:: Power and static drop, run full-d
+.. list-table:: Power and static drop, run full-e
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 198.4 mW
+     - 197.8 mW
    * - SRAM macros
-     - 118.7 mW
+     - 118.8 mW
    * - sequential cells
      - 27.3 mW
    * - combinational cells
-     - 26.3 mW
+     - 26.4 mW
    * - clock tree
-     - 26.0 mW
+     - 25.3 mW
    * - leakage, included above
      - 2.9 mW
    * - static drop on VDD
-     - 12.6 mV (1.80%)
+     - 12.7 mV (1.81%)
    * - static drop on VSS
-     - 13.4 mV (1.91%)
+     - 13.4 mV (1.92%)
 
 The drops of the block and of the core's grid add, and the limit of 3% per rail is shared
-between them. With the figures above, the core's grid has 1.20% on VDD and 1.09% on VSS left
+between them. With the figures above, the core's grid has 1.19% on VDD and 1.08% on VSS left
 at the block's pins.
 
 
@@ -429,11 +433,10 @@ the same corner in a one-instance wrapper, with the functional constraints of th
 each reference pin replaced by its clock arrival, so both sides see the same arrival times
 at the ports. It gives setup and hold at the inputs and clock-to-output at the outputs, in
 ps from the clock edge at the block's clock pin. The table comes from ``make compare_views``
-on the views of run full-d, started after its ``make signoff`` had ended, with the exceptions
-that end at internal pins (the reset pins' paths to their synchronizers) left out of the
-wrapper's constraints.
+on the views of run full-e, with the exceptions that end at internal pins (the reset pins'
+paths to their synchronizers) left out of the wrapper's constraints.
 
-.. list-table:: Abstract minus block over every timed port of a group, run full-d (ps)
+.. list-table:: Abstract minus block over every timed port of a group, run full-e (ps)
    :header-rows: 1
 
    * - group
@@ -444,64 +447,66 @@ wrapper's constraints.
      - FF setup or latest
      - FF hold or earliest
    * - ingress in
-     - -57.7 to -44.4
-     - -57.8 to -46.6
-     - -43.7 to -34.1
-     - -43.7 to -35.4
-     - -35.4 to -28.2
-     - -35.6 to -29.7
+     - -56.9 to -40.6
+     - -55.7 to -42.3
+     - -42.7 to -31.5
+     - -42.1 to -32.1
+     - -34.5 to -26.1
+     - -34.4 to -26.2
    * - completions in
-     - -50.7 to -44.7
-     - -53.0 to -47.2
-     - -38.1 to -33.9
-     - -39.7 to -35.5
-     - -30.9 to -27.7
-     - -32.8 to -28.8
+     - -47.5 to -42.6
+     - -49.7 to -45.3
+     - -35.7 to -32.4
+     - -37.2 to -34.1
+     - -29.0 to -26.5
+     - -30.1 to -27.7
    * - AHB in
-     - -19.8 to -1.8
-     - -17.3 to -13.7
-     - -16.2 to -3.8
-     - -10.3 to -7.8
-     - -14.3 to -4.7
-     - -7.4 to -4.4
+     - -15.7 to -0.7
+     - -19.1 to -16.3
+     - -14.1 to -3.9
+     - -10.3 to -8.3
+     - -12.3 to -4.7
+     - -7.3 to -5.0
    * - dispatch out
-     - +9.0 to +51.8
-     - +27.8 to +68.2
-     - +5.9 to +35.6
-     - +20.1 to +47.1
-     - +4.3 to +24.3
-     - +15.3 to +33.8
+     - +22.0 to +53.3
+     - +33.8 to +69.8
+     - +14.3 to +35.8
+     - +24.4 to +47.9
+     - +10.1 to +24.1
+     - +19.2 to +34.3
    * - scatter-back out
-     - -2.5 to +22.2
-     - +21.1 to +36.5
-     - -1.4 to +14.4
-     - +15.5 to +26.8
-     - -0.9 to +10.2
-     - +12.1 to +21.6
+     - -2.5 to +38.4
+     - +20.9 to +83.4
+     - -1.4 to +26.3
+     - +15.5 to +57.8
+     - -0.9 to +18.3
+     - +12.2 to +42.5
    * - texture out
-     - -0.8 to +82.5
-     - +23.3 to +93.2
-     - -0.1 to +55.9
-     - +17.3 to +65.0
-     - +0.2 to +39.7
-     - +13.9 to +47.6
+     - -0.7 to +80.8
+     - +23.5 to +94.2
+     - -0.1 to +54.2
+     - +17.4 to +64.5
+     - +0.1 to +38.0
+     - +13.8 to +46.8
    * - AHB out
-     - -1.9 to +28.1
-     - +18.6 to +76.9
-     - +1.3 to +20.9
-     - +15.2 to +54.7
-     - +2.6 to +16.3
-     - +12.9 to +41.8
+     - -2.7 to +25.1
+     - +17.9 to +132.4
+     - +1.6 to +19.8
+     - +15.5 to +95.8
+     - +2.7 to +15.3
+     - +13.1 to +74.3
 
 At an input a negative difference means that the abstract asks for less than the block, so
 it is optimistic. At an output a positive difference means that the abstract's data leaves
-later than the block's. On the views of run full-d the abstract is optimistic at the core
-inputs by 44 to 58 ps at SS, 34 to 44 ps at TT and 28 to 36 ps at FF, 5 to 7% of the latest
+later than the block's. On the views of run full-e the abstract is optimistic at the core
+inputs by 41 to 57 ps at SS, 32 to 43 ps at TT and 26 to 35 ps at FF, 5 to 7% of the latest
 insertion delay of ``core_clk`` at each corner, because it carries no derate. Its earliest
-clock-to-output is later than the block's by 19 to 93 ps at SS, 15 to 65 ps at TT and 12 to
-48 ps at FF, most at the texture outputs, because it has one arc per output, taken from the
-latest path. Hold at a receiving neighbour must therefore be timed with the netlist and the
-SPEF.
+clock-to-output is later than the block's by 18 to 132 ps at SS, 16 to 96 ps at TT and 12 to
+74 ps at FF, because it has one arc per output, taken from the latest path. The largest
+differences are at ``ahb_hreadyout`` and ``ahb_hresp`` (132 and 126 ps at SS), which are
+launched by the second stage of the fabric reset synchronizer (``u_fab_reset``), followed by
+the texture outputs (94 ps) and ``sb_final`` (83 ps). Hold at a receiving neighbour must
+therefore be timed with the netlist and the SPEF.
 
 
 Limits of the views
@@ -522,4 +527,4 @@ Limits of the views
   1.0 mW for each register file). The SRAM timing at SS and FF, the power and the supply drop
   rest on them and are estimates.
 - The view scripts were first tried on the unrouted stand-in of run views-a. Runs route-c,
-  full-c and full-d built every view, the SPEF among them, on the routed layout.
+  full-c, full-d and full-e built every view, the SPEF among them, on the routed layout.

@@ -69,7 +69,7 @@ Open, each but the placed trial target, the SRAM clock lead, the AHB power-up co
 - At power-up the AHB slave's data-phase flag becomes known only at a `fab_clk` edge in both resets at which `ahb_hready` is high (Interface specification, Resets). A bus that holds HREADY low across the whole power-up can see an ERROR response after the release. The four-state check drives HREADY high, and with HREADY low it would pass the outputs only because an `if` on an unknown condition takes its `else` branch in simulation.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
 - `signoff run --release` was not run, since items stay in `signoff/pending`; release 1.0 stays full-c's.
-- The integration notes (`doc/integration.rst`) describe full-d's views, from before the AHB slave's repair, not full-e's.
+- The integration notes (`doc/integration.rst`) describe full-e's views, which come from a layout that misses setup and slew as above; `make compare_views` on them ran beside the sign-off run.
 
 ## Changes after release 1.0
 
