@@ -161,7 +161,13 @@ samples of the control outputs and the AHB slave's state). ``make signoff`` ende
 status 2 (make's, from the sign-off verdict).
 
 After the run, ``signoff/pending`` took rows for slew at TT and FF with these figures, the
-hold row was removed, and the setup and SS slew rows took full-e's figures.
+hold row was removed, and the setup and SS slew rows took full-e's figures. With these rows
+at ``37db84d``, ``signoff run --only slack,electrical -j 2 --out build/signoff/rows`` on the
+same layout (12 minutes) gave::
+
+  OPEN  electrical   7 of 13 items passed, 727 s
+  OPEN  slack        35 of 36 items passed, 729 s
+  SIGNOFF PARTIAL rtc_collector (not signed off): 0 passed; open: slack, electrical; ...
 
 What is left
 ------------
