@@ -58,24 +58,18 @@ module rtc_ahb_slave (
   assign word_access = ahb_hsize == 3'b010 && ahb_haddr[1:0] == 2'b00;
 
   // Track the open data phase
-  // This flag ignores the fab reset, so an access accepted during the reset or cut by it
-  // still gets its error afterwards. It clears on our own HREADYOUT, because HREADY may be
-  // held high by the bus while this slave is in reset. With both domains in reset it also
-  // clears at an edge with HREADY high at which no address phase was accepted, nor at the
-  // edge before. The flag thus becomes known at power-up, and a master that parks IDLE
-  // transfers on this slave gets OKAY after the release, while an access accepted during
-  // both resets, or cut by them while HREADY stays low, still ends with ERROR.
-  logic power_up;
+  // The flag follows the data phase as AHB-Lite defines it: at every edge with HREADY high
+  // it takes the address phase accepted there, and otherwise it holds until this slave's
+  // own HREADYOUT ends the phase. It ignores the fab reset, so an access accepted during
+  // the reset or cut by it still gets its error afterwards, and it becomes known at the
+  // first edge with HREADY high.
   logic open_next;
   logic open;
-  logic select_q;
 
-  assign power_up = reset && core_in_reset;
-  assign open_next = select || (open && !ahb_hreadyout && !(power_up && ahb_hready && !select_q));
+  assign open_next = select || (open && !ahb_hreadyout && !ahb_hready);
 
   always_ff @(posedge clk) begin
     open <= open_next;
-    select_q <= select;
   end
 
   // Check for an open request
@@ -155,9 +149,12 @@ module rtc_ahb_slave (
   // Drive the request
   // Clearing the toggle at power-up is launched as a read, so if the core has already left
   // reset it answers a harmless read and never replays the last write.
+  logic power_up;
   logic write_held;
   logic [11:0] addr_held;
   logic [31:0] wdata_held;
+
+  assign power_up = reset && core_in_reset;
 
   always_ff @(posedge clk) begin
     if (power_up) begin
