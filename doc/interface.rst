@@ -666,11 +666,18 @@ In the fabric domain ``ahb_hreadyout`` and ``ahb_hresp`` are low while the fabri
 in reset, with one exception. When the first cycle of an ERROR response is shown in the
 cycle before edge 2, the second cycle (both outputs high) is shown in the cycle after edge
 2, and the outputs drop at edge 3. AHB-Lite requires the second cycle to follow the first
-directly, and the access has then ended. At power-up, when the fabric logic starts from an
-unknown state, both outputs are known from edge 3, provided that ``ahb_hready`` is high at
-one ``fab_clk`` edge or more while both domains are in reset, as on a bus whose master
-is held in reset with the block. Otherwise the first response after the release can be an
-ERROR.
+directly, and the access has then ended.
+
+The slave tracks its data phase as AHB-Lite defines it. At every ``fab_clk`` edge at which
+``ahb_hready`` is high, in reset as out of it, the data phase belongs to the slave exactly
+when a transfer (NONSEQ or SEQ) is accepted at that edge. An open data phase then lasts until
+the slave itself raises ``ahb_hreadyout``. At power-up, when the fabric logic starts from an
+unknown state, both outputs are therefore known from the cycle after release edge 2,
+provided that ``ahb_hready`` is high at one ``fab_clk`` edge or more while the fabric logic
+is in reset, or at an earlier edge after which the master presents only IDLE transfers
+until the fabric logic is in reset. A bus gives this when its data-phase multiplexor starts
+with no data phase open, and a master that is held in reset with the block parks IDLE
+transfers. Otherwise the first response after the release can be an ERROR.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -796,12 +803,11 @@ A reset of the fabric domain alone:
   reset or that the reset interrupted before its ERROR response began. Such an access may
   or may not have taken effect.
 
-A reset of both domains, as at power-up, ends an open data phase of the slave at the
-first ``fab_clk`` edge in both resets at which ``ahb_hready`` is high and no address phase
-was accepted at that edge or the edge before. Every other access whose address phase was
-accepted while both domains were in reset, or that the resets interrupted, ends with ERROR
-after the release. A master that parks IDLE transfers on the slave gets a zero-wait OKAY
-from the cycle after release edge 2.
+A reset of both domains, as at power-up, ends an open data phase of the slave as a reset
+of the fabric domain alone does. An access whose address phase was accepted while the
+fabric logic was in reset, or that the reset interrupted, ends with ERROR after the
+release. A master that parks IDLE transfers on the slave gets a zero-wait OKAY from the
+cycle after release edge 2.
 
 After either reset ends, the first access or transfer may come in the first cycle in which
 the port is ready.
