@@ -62,10 +62,17 @@ module rtc_collector_tb;
   wire ahb_hreadyout;
   wire ahb_hresp;
   wire [31:0] ahb_hrdata;
-  logic hready_forced;
+  logic slave_data_phase;
 
-  // HREADY follows HREADYOUT as on a bus with one slave. One reset case forces it high.
-  assign ahb_hready = hready_forced | ahb_hreadyout;
+  // Data-phase multiplexor
+  // The register starts with no data phase open and has no reset, so HREADY is this slave's
+  // HREADYOUT in its data phases, in reset too. Otherwise a zero-wait slave drives it.
+  assign ahb_hready = slave_data_phase ? ahb_hreadyout : 1'b1;
+
+  always @(posedge fab_clk) begin
+    if (ahb_hready)
+      slave_data_phase <= ahb_hsel;
+  end
 
   rtc_collector dut (
     .core_clk(core_clk),
@@ -1392,7 +1399,7 @@ module rtc_collector_tb;
         ahb_error_first = 1'b0;
         ahb_address_taken = 1'b1;
       end else if (!ahb_htrans[1]) begin
-        ahb_idle_check = !hready_forced;
+        ahb_idle_check = 1'b1;
       end
     end
 
@@ -1554,8 +1561,23 @@ module rtc_collector_tb;
     return phase < period - phase ? phase : period - phase;
   endfunction
 
-  // Raise both pins after their low lengths, counted from now. The bus holds HREADY high
-  // until the fabric logic has left reset, then HREADY follows ahb_hreadyout again.
+  // Check that the logic of both domains is in reset at the fabric edge just passed. In test
+  // mode the fabric logic is in reset already at the edge that first sees its pin low.
+  function automatic bit both_in_reset();
+    return fab_in_reset && core_in_reset && fab_edge > fab_reset_enter_edge - longint'(test_mode)
+           && core_reset_enter_time < $realtime - 0.1;
+  endfunction
+
+  // park IDLE transfers from the first fabric edge with both domains in reset
+  task automatic park_in_reset();
+    do
+      fab_step();
+    while (!both_in_reset());
+    note($sformatf("IDLE parked on the slave after fabric edge %0d, both domains in reset", fab_edge));
+    ahb_idle_percent = 100;
+  endtask
+
+  // Raise both pins after their low lengths, counted from now.
   task automatic park_release(int core_edges, int fab_edges);
     int checked;
     bit access_open;
@@ -1576,9 +1598,6 @@ module rtc_collector_tb;
         if (test_mode && !ahb_active && (!ahb_hreadyout || ahb_hresp))
           fail($sformatf("test mode: hreadyout %b, hresp %b just after fab_rst_n rose, expected 1 and 0", ahb_hreadyout,
                          ahb_hresp));
-        while (fab_in_reset)
-          fab_step();
-        hready_forced = 1'b0;
       end
     join
     while (core_in_reset || fab_in_reset)
@@ -1589,13 +1608,18 @@ module rtc_collector_tb;
   endtask
 
   // Power up with the master parked on the slave. The shape is minimum, long_core,
-  // long_fab or test_mode, the last at the minimum lengths.
-  task automatic park_power_up();
+  // long_fab or test_mode, the last at the minimum lengths. The master parks from before the
+  // pins fall (park_from=fall) or from the first fabric edge at which both domains are in
+  // reset (park_from=reset).
+  task automatic park_power_up(string default_shape);
     string shape;
+    string park_from;
     int core_edges;
     int fab_edges;
     if (!$value$plusargs("power_up=%s", shape))
-      shape = "minimum";
+      shape = default_shape;
+    if (!$value$plusargs("park_from=%s", park_from))
+      park_from = "fall";
     core_edges = CORE_RESET_MIN;
     fab_edges = FAB_RESET_MIN;
     if (shape == "long_core")
@@ -1606,12 +1630,32 @@ module rtc_collector_tb;
       test_mode = 1'b1;
     else if (shape != "minimum")
       fail($sformatf("unknown power-up shape %s", shape));
-    ahb_idle_percent = 100;
+    if (park_from != "fall" && park_from != "reset")
+      fail($sformatf("unknown park start %s", park_from));
     ahb_park_check = 1'b1;
-    hready_forced = 1'b1;
-    note($sformatf("power-up %s: pins low across %0d core and %0d fabric edges, IDLE parked with HREADY high", shape,
-                   core_edges, fab_edges));
-    park_release(core_edges, fab_edges);
+
+    // drop both pins before the first edge of either clock
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    if (park_from == "fall") begin
+      ahb_hsel = 1'b1;
+      ahb_idle_percent = 100;
+    end
+    fork
+      #(0.1 + 0.8 * real'(random.below(1000)) / 1000.0) core_rst_n = 1'b0;
+      #(0.1 + 0.8 * real'(random.below(1000)) / 1000.0) fab_rst_n = 1'b0;
+    join
+
+    // The logic of each domain enters reset at its latency edge, whatever its state before.
+    core_reset_enter_time = 1.0 + real'((test_mode ? 1 : CORE_LOGIC_EDGES) - 1) * core_period;
+    fab_reset_enter_edge = test_mode ? 1 : FAB_LOGIC_EDGES;
+    note($sformatf("power-up %s: pins low across %0d core and %0d fabric edges, IDLE parked from %0s", shape, core_edges,
+                   fab_edges, park_from == "fall" ? "before the falls" : "both resets"));
+    fork
+      park_release(core_edges, fab_edges);
+      if (park_from == "reset")
+        park_in_reset();
+    join
     test_mode = 1'b0;
     ahb_park_check = 1'b0;
     ahb_idle_percent = 0;
@@ -1621,11 +1665,16 @@ module rtc_collector_tb;
   // Drop both pins within 600 ps, the core pin first unless fab_first, and hold each low for
   // its length from the later fall. Keep the second fall at least 30 ps off the edges of its
   // own clock, because the synchronizer and this bench may sample a pin that changes in the
-  // same time step differently.
-  task automatic park_reset(bit fab_first, int core_edges = CORE_RESET_MIN, int fab_edges = FAB_RESET_MIN);
+  // same time step differently. With late_park the master leaves the slave before the falls
+  // and parks again once both domains are in reset.
+  task automatic park_reset(bit fab_first, bit late_park = 1'b0, int core_edges = CORE_RESET_MIN,
+                            int fab_edges = FAB_RESET_MIN);
     real gap;
     gap = 0.05 + 0.45 * real'(random.below(1000)) / 1000.0;
-    hready_forced = 1'b1;
+    if (late_park) begin
+      ahb_idle_percent = 0;
+      fab_step(2);
+    end
     if (fab_first) begin
       @(posedge fab_clk);
       #(fab_offset());
@@ -1645,9 +1694,14 @@ module rtc_collector_tb;
     end
     core_resets++;
     fab_resets++;
-    note($sformatf("reset park: %0s pin first, the other %0.3f ns later, low across %0d core and %0d fabric edges (test mode %0d)",
-                   fab_first ? "fabric" : "core", gap, core_edges, fab_edges, test_mode));
-    park_release(core_edges, fab_edges);
+    note($sformatf("reset park: %0s pin first, the other %0.3f ns later, low across %0d core and %0d fabric edges, IDLE parked from %0s (test mode %0d)",
+                   fab_first ? "fabric" : "core", gap, core_edges, fab_edges, late_park ? "both resets" : "before the falls",
+                   test_mode));
+    fork
+      park_release(core_edges, fab_edges);
+      if (late_park)
+        park_in_reset();
+    join
   endtask
 
   // Common procedures
@@ -3150,14 +3204,17 @@ module rtc_collector_tb;
   task automatic reset_in_access(string kind, int target, bit write, logic [11:0] address, output longint enter_offset);
     int id;
     int follow;
+    int second;
     realtime address_at;
     longint first_after;
     longint issued_edge;
     ahb_access_t access;
     ahb_access_t after;
+    ahb_access_t later;
     logic [31:0] value;
     value = table_word(1'b1, 5'(random.below(32)), 3'(random.below(8)), 10'h240 + 10'(target + 8));
     follow = -1;
+    second = -1;
     fab_step();
     address_at = $realtime - 0.1 + (ACCESS_LEAD + 1) * fab_period;
     first_after = longint'($floor((address_at - 1.0) / core_period)) + 1;
@@ -3176,12 +3233,15 @@ module rtc_collector_tb;
         pulse_reset(kind);
       end
       begin
-        // queue the next access in the fabric reset, to be taken at the first ready edge
+        // Queue two reads in the fabric reset. The bus takes the first in the reset when the
+        // data phase before it is on another slave, and then the second meets the first ready
+        // edge after the release.
         if (kind != "core") begin
           while (fab_rst_n)
             fab_step();
           fab_step(2);
           ahb_issue(1'b0, address, 32'h0, follow, 3'b010, 1, 1'b1);
+          ahb_issue(1'b0, address, 32'h0, second, 3'b010, 1, 1'b1);
         end
       end
     join
@@ -3194,6 +3254,8 @@ module rtc_collector_tb;
     end
     ahb_wait(id, access);
     ahb_wait(follow, after);
+    if (second >= 0)
+      ahb_wait(second, later);
 
     // report where the reset landed against the edge meant for the address phase
     if (kind == "fab")
@@ -3204,7 +3266,11 @@ module rtc_collector_tb;
       fail($sformatf("reset %s meant for edge %0d of the access entered at edge %0d", kind, target, enter_offset));
     if (kind != "core") begin
       longint first;
-      first = access.start_edge > fab_reset_leave_edge ? access.start_edge : after.start_edge;
+      first = later.start_edge;
+      if (after.start_edge > fab_reset_leave_edge)
+        first = after.start_edge;
+      if (access.start_edge > fab_reset_leave_edge)
+        first = access.start_edge;
       if (first != fab_first_ready_edge)
         fail($sformatf("first access after the fabric reset took its address phase at fabric edge %0d, the port was ready at %0d",
                        first, fab_first_ready_edge));
@@ -3465,6 +3531,13 @@ module rtc_collector_tb;
         longint offset;
         reset_in_access("fab", target, target % 2 == 0, ADDR_UNMAPPED, offset);
       end
+
+      // The core answers a cycle earlier or later with the phase of the two clocks, so land
+      // more resets around the end of the response until one meets its first cycle.
+      for (int round = 0; round < 9 && error_second_cycles == second_cycles; round++) begin
+        longint offset;
+        reset_in_access("fab", duration - 2 + round % 3, round % 2 == 0, ADDR_UNMAPPED, offset);
+      end
       note($sformatf("reset %s: %0d ERROR responses kept their second cycle past the fabric reset", kind,
                      error_second_cycles - second_cycles));
       if (error_second_cycles == second_cycles)
@@ -3473,7 +3546,7 @@ module rtc_collector_tb;
 
     // issue an address phase during the fabric reset
     if (kind != "core") begin
-      note($sformatf("reset %s: address phase during the fabric reset with HREADY forced high", kind));
+      note($sformatf("reset %s: address phase during the fabric reset, the data phase before it on another slave", kind));
       for (int round = 0; round < 3; round++) begin
         int issued;
         logic [11:0] address;
@@ -3482,15 +3555,13 @@ module rtc_collector_tb;
           pulse_reset(kind);
           begin
             fab_step(4);
-            hready_forced = 1'b1;
             ahb_issue(round != 1, address, table_word(1'b1, 5'(round), 3'd6, 10'h270), issued);
-            while (!(ahb_active && ahb_current.request.id == issued))
-              @(posedge fab_clk);
-            #(0.1);
-            hready_forced = 1'b0;
           end
         join
         ahb_wait(issued, access);
+        if (access.start_edge <= fab_reset_enter_edge || access.start_edge > fab_reset_leave_edge)
+          fail($sformatf("address phase at fabric edge %0d, outside the fabric reset from %0d to %0d", access.start_edge,
+                         fab_reset_enter_edge, fab_reset_leave_edge));
         if (!access.error)
           fail("address phase taken during the fabric reset did not end with ERROR");
         reg_check(address);
@@ -3529,9 +3600,9 @@ module rtc_collector_tb;
     ahb_park_check = 1'b1;
 
     // both resets from idle, one pin held longer
-    note("reset park: resets of both domains from idle, IDLE parked with HREADY high");
-    park_reset(1'b0, CORE_RESET_MIN + random.range(10, 40), FAB_RESET_MIN);
-    park_reset(1'b1, CORE_RESET_MIN, FAB_RESET_MIN + random.range(6, 16));
+    note("reset park: resets of both domains from idle, IDLE parked on the slave");
+    park_reset(1'b0, 1'b0, CORE_RESET_MIN + random.range(10, 40), FAB_RESET_MIN);
+    park_reset(1'b1, 1'b1, CORE_RESET_MIN, FAB_RESET_MIN + random.range(6, 16));
     resets = 2;
 
     reset_setup(1'b1);
@@ -3544,19 +3615,21 @@ module rtc_collector_tb;
       test_mode = 1'(mode);
       core_step(4);
 
-      // reset from traffic, both orders
+      // reset from traffic, both orders, parked before the falls and from both resets
       for (int round = 0; round < 4; round++) begin
         run_cycles(random.range(60, 400), $sformatf("reset park test mode %0d round %0d", mode, round));
-        park_reset(round % 2 == 1);
+        park_reset(round % 2 == 1, round >= 2);
         resets++;
         reset_setup(1'b1);
         check_configuration();
       end
 
-      // take an address phase in both resets, then let HREADY follow the slave again
+      // take an address phase in both resets, the data phase before it on another slave
       address = ADDR_BIN_TABLE + 12'(4 * (29 + mode));
       run_cycles(random.range(60, 400), $sformatf("reset park test mode %0d access", mode));
       note($sformatf("reset park: address phase in both resets (test mode %0d)", mode));
+      ahb_idle_percent = 0;
+      fab_step(2);
       fork
         park_reset(mode == 1);
         begin
@@ -3564,15 +3637,16 @@ module rtc_collector_tb;
             fab_step();
           fab_step(3);
           ahb_issue(mode == 0, address, table_word(1'b1, 5'(mode), 3'd5, 10'h280), id);
-          while (!(ahb_active && ahb_current.request.id == id))
-            fab_step();
-          hready_forced = 1'b0;
         end
       join
       resets++;
       ahb_wait(id, access);
+      if (access.start_edge > fab_reset_leave_edge)
+        fail($sformatf("address phase meant for both resets (test mode %0d) taken at fabric edge %0d, after the reset", mode,
+                       access.start_edge));
       if (!access.error)
         fail($sformatf("address phase taken in both resets (test mode %0d) did not end with ERROR", mode));
+      ahb_idle_percent = 100;
       reset_setup(1'b1);
       check_configuration();
       reg_check(address);
@@ -3615,7 +3689,7 @@ module rtc_collector_tb;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'b010;
     ahb_hwdata = '0;
-    hready_forced = 1'b0;
+    slave_data_phase = 1'b0;
     errors = 0;
     deadline_ns = 20000.0;
     core_edge = 0;
@@ -3763,8 +3837,10 @@ module rtc_collector_tb;
     pool_reset();
     launcher_reset();
 
-    if (test_name == "reset_both" || test_name == "reset_park")
-      park_power_up();
+    if (test_name == "reset_both")
+      park_power_up("test_mode");
+    else if (test_name == "reset_park")
+      park_power_up("minimum");
     else
       power_up();
     start_run();

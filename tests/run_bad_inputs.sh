@@ -44,11 +44,17 @@ cp -r rtl "$build/rtl"
 sed -i "s/      r6_valid <= 1'b0;/      r6_valid <= r6_valid;/" "$build/rtl/rtc_dispatch.sv"
 expect_failure xcheck "XCHECK FAIL" scripts/xcheck.sh "$build/rtl" "$build/xcheck"
 
-# Check the four-state reset check on an AHB slave whose data-phase flag never clears in reset
+# Check the four-state reset check on an AHB slave whose data-phase flag ignores HREADY
 rm -rf "$build/rtl_flag"
 cp -r rtl "$build/rtl_flag"
-sed -i 's/ \&\& !(power_up \&\& ahb_hready \&\& !select_q));/);/' "$build/rtl_flag/rtc_ahb_slave.sv"
-expect_failure xcheck_flag "unknown AHB slave state" scripts/xcheck.sh "$build/rtl_flag" "$build/xcheck_flag"
+sed -i 's/ && !ahb_hready);/);/' "$build/rtl_flag/rtc_ahb_slave.sv"
+if grep -qF 'assign open_next = select || (open && !ahb_hreadyout);' "$build/rtl_flag/rtc_ahb_slave.sv"; then
+  expect_failure xcheck_flag "unknown AHB slave state" scripts/xcheck.sh "$build/rtl_flag" "$build/xcheck_flag"
+else
+  echo "bad input: xcheck_flag"
+  echo "  FAIL: the edit of the data-phase flag in rtc_ahb_slave.sv matched nothing"
+  failures=$((failures + 1))
+fi
 
 # Check the RTL comparison on a dispatch whose output register free condition is inverted
 rm -rf "$build/rtl_equiv"
