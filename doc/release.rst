@@ -112,5 +112,7 @@ is a release.
 Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both
 domains, power-up included, although no access asked for it. A master that parks IDLE
 transfers on the slave therefore gets ERROR for an IDLE, and in test mode
-``ahb_hreadyout`` does not follow ``fab_rst_n`` up. Commit ``6df434e`` mends the slave, and
-the testbench's reset_both run checks it.
+``ahb_hreadyout`` does not follow ``fab_rst_n`` up. From commit ``75f52f4`` the slave's
+data-phase flag follows AHB-Lite in reset too, which mends this on a bus that gives the
+slave's ``ahb_hreadyout`` as HREADY in its data phases. The testbench's reset_both run and
+the four-state check power up with the master parked on such a bus.

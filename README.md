@@ -8,7 +8,7 @@ The routed layout of run full-e, the latest sign-off run and the first layout of
 
 ## Release 1.0
 
-Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); runs full-d and full-e built and judged them from an empty `build/` (below). The release note is `doc/release.rst`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, although no access asked for it, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. `6df434e` mends it.
+Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); runs full-d and full-e built and judged them from an empty `build/` (below). The release note is `doc/release.rst`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, although no access asked for it, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. From `75f52f4` the slave's data-phase flag follows AHB-Lite in reset too, which mends it.
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
@@ -66,7 +66,7 @@ Open, each but the placed trial target, the SRAM clock lead, the AHB power-up co
 - Slew: 30, 4 and 1 data pins over 320 ps at SS, TT and FF in full-e (worst 519 ps at SS, at `eco_r1a_load_buffer_11/A`); eco-l had 24, 0 and 0. The worst pins are the inputs of the buffers that the ECO stage puts at the centroids of long nets' slow loads, at the end of wires that the router detours on M2 and M3. A repeater on the detoured wire, or routing those nets on M4 and above, was not tried. No capacitance miss.
 - Placed setup at SS with ideal clocks: -49.0 ps in full-e, 2 ps beyond the trial target of -47 ps, on the carry chain of one 32-bit counter (`u_counters.count[8]`); the tree stage's repair took it to -9.6 ps. Full-d met it (+0.4 ps) with its own netlist, synthesized before the AHB slave's repair in a checkout at another path.
 - The SRAM clock lead at FF is under 60 ps at two SRAMs (42.6 ps at the least, at full-e's tree); hold at their inputs is met.
-- At power-up the AHB slave's data-phase flag becomes known only at a `fab_clk` edge in both resets at which `ahb_hready` is high (Interface specification, Resets). A bus that holds HREADY low across the whole power-up can see an ERROR response after the release. The four-state check drives HREADY high, and with HREADY low it would pass the outputs only because an `if` on an unknown condition takes its `else` branch in simulation.
+- At power-up the AHB slave's data-phase flag becomes known at the first `fab_clk` edge at which `ahb_hready` is high (Interface specification, Resets). On a bus whose data-phase multiplexor starts with this slave's data phase open, and whose master then never sees HREADY high before the release, the first response after the release can be an ERROR. AHB-Lite asks every slave to hold HREADYOUT high during reset; this slave holds it low, as the interface specification states, so that an access accepted in reset ends with ERROR.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
 - `signoff run --release` was not run, since items stay in `signoff/pending`; release 1.0 stays full-c's.
 - The integration notes (`doc/integration.rst`) describe full-e's views, which come from a layout that misses setup and slew as above; `make compare_views` on them ran beside the sign-off run.
@@ -97,6 +97,7 @@ Figures in this section name their runs (`runs/eco-l.rst`, `runs/full-d.rst`, `r
 - ECO clock and slew repairs (`7579052`, `ac9a4c6`), run eco-l (`runs/eco-l.rst`): after its first extraction the ECO stage swaps the leaf buffer of each port register more than 40 ps late at SS, and the buffer above it, to SLVT (same outline, nothing moves), hangs every register clock pin over 55 ps at SS on a BUFx4 beside it, and moves the loads over 288 ps of each data net onto a buffer at their centroid (`ECO_PORT_SPEED`, `ECO_SINK_SLEW`, `ECO_LOAD_SPLIT`, each on by default). On full-d's routed database the port registers went from 58.3 to 41.4 ps from the mean at SS (three clock buffers swapped), 14 clock pins got buffers, and 58 nets were split. Once routed and signed off, the clock check's items all passed and slew passed at TT and FF, while setup at SS went to -87.9 ps and hold at FF to -10.4 ps (above). `94d6ffa` had turned the load split off, since 13 of the 24 pins left over at SS are its buffers' inputs; `ac9a4c6` turned it on again once the sign-off run showed no miss left at TT and FF.
 - Integration notes (`bf9563e`, `3a3b101`): the figures of `doc/integration.rst` come from run full-e's views, sign-off run and `make compare_views`, and `scripts/integration_tables.py` prints its tables of insertion delay, abstract against block, scan chains and power from a build folder and a sign-off folder.
 - AHB slave (`6df434e`): with both domains in reset, an edge at which `ahb_hready` is high ends the slave's open data phase, unless an address phase was accepted at that edge or the one before. A master that parks IDLE transfers on the slave gets a zero-wait OKAY after a reset of both domains, and in test mode `ahb_hreadyout` follows `fab_rst_n` (Interface specification, Resets). The bench's reset_both run powers up with the master parked and resets both domains ten more times with it parked, four times in test mode (`3aaafe9`); with the slave of `78ef2d9` it fails with 26 errors. The four-state check parks the master too and checks the slave's flag and state directly (`512f572`), with a bad input whose flag never clears.
+- AHB slave (`75f52f4`): the data-phase flag follows AHB-Lite. At every `fab_clk` edge at which `ahb_hready` is high, in reset as out of it, it takes the address phase accepted there, and otherwise it holds until the slave's own HREADYOUT ends the phase; the hold-off flop of `6df434e` is gone. The testbench gives `ahb_hready` from a data-phase multiplexor register, so HREADY is the slave's HREADYOUT in its data phases, in reset too (`70c0961`). Its reset_both run powers up from the unknown start in test mode with the master parked before the falls, and parks the master from before the falls and from the first fabric edge in both resets, in both modes; with the slave of `6df434e` and Verilator's random initial values it failed at 17 of 60 seeds, and the mended slave passed all 60. The four-state check powers up four times from an all-X start (both modes, both parking starts) and fails on the slave of `6df434e`.
 - Sign-off limits and pending list (`6df434e`): `signoff/rtc_collector.limits.toml` is the locked limits file, whose cell ceiling is 310,000 (the planned size corrected at trial synthesis). The pending rows name single items (`setup/func/SS`, `hold/*/FF`, `slew/*/SS`), so that a miss of any other item fails the run.
 - Interface specification (`3aaafe9`): the texture-port latency for each `ENV_AGE_LIMIT`, which rays a partial wave takes, ties between rays accepted at one edge, the fields of invalid slots, and the traffic of the rate with the figures for rays at random over the bins (`runs/bins-random.rst`).
 
