@@ -2,9 +2,9 @@
 
 `rtc_collector` is the ray-termination and miss-shader collector of one ray-tracing core. It takes terminated rays from the traversal cluster on two 128-bit ports, numbers each ray within its originating wave, sorts the rays into bins by miss shader and payload layout, and sends each bin to the shader wave launcher as waves of up to 32 rays on a 256-bit port. Rays that need an environment lookup also leave, grouped by direction octant, on the texture port. Completions come back in any order, and scatter-back tokens leave in each wave's sequence order. It is built flat in ASAP7 at 1.06 GHz (943 ps) with 16 `fakeram_256x128` bank SRAMs, two `fakeram_256x64` octant SRAMs and two `fakeregfile_128x64` register files.
 
-![Routed layout, run full-e](runs/full-e-routed.png)
+![Routed layout, run full-f](runs/full-f-routed.png)
 
-The routed layout of run full-e, the latest sign-off run and the first layout of the current RTL (macros labelled, wiring drawn by its busiest layer, the clock tree on top): the 16 bank SRAMs stand in eight pairs along the north edge with the bank slices between them, the ingress and numbering logic below the north pins at the centre, dispatch and the wave builder west of the south pins, the tracker east of them with its two register files back to back, and the coalescer with its octant SRAMs at the east end. Its placed layout by unit is `runs/full-e-place.png` and its global-route congestion `runs/full-e-congestion.png`.
+The routed layout of run full-f, the first layout of the current RTL (macros labelled, wiring drawn by its busiest layer, the clock tree on top): the 16 bank SRAMs stand in eight pairs along the north edge with the bank slices between them, the ingress and numbering logic below the north pins at the centre, dispatch and the wave builder west of the south pins, the tracker east of them with its two register files back to back, and the coalescer with its octant SRAMs at the east end. Its placed layout by unit is `runs/full-f-place.png` and its global-route congestion `runs/full-f-congestion.png`.
 
 ## Release 1.0
 
