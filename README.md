@@ -12,7 +12,11 @@ Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff T
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
-## Latest sign-off: run full-e
+## Latest layout: run full-f
+
+Run full-f is `make views THREADS=8` from an empty `build/` in a new checkout of `75f52f4`, the first layout of the current RTL, whose AHB slave tracks its data phase as AHB-Lite defines it (`runs/full-f.rst`). It ran from 01:47 to 06:45 UTC (31.7 GB peak, the ECO stage): placed setup -27.4 ps at SS, global route -49.3 ps with no overflow, 0 router markers, and after the ECO stage setup -52.1 ps at SS, hold -6.4 ps at SS on three endpoints and 3 slew misses. Its sign-off run (`signoff run signoff/rtc_collector.toml -j 6 --record --out build/signoff/full`, from 06:34 UTC, at the checkout moved to `52afa8a`) found the port registers of `core_clk` over their window (5 of 788 at 58.0 to 58.7 ps), which no pending row named, so its clocks check failed; its slack and electrical checks ended OPEN under their rows. Its record is completed in `runs/full-f.rst` when the run ends. The sections below give run full-e, the latest complete sign-off, whose layout is of the RTL before `75f52f4`.
+
+## Latest complete sign-off: run full-e
 
 Run full-e is `make views THREADS=8` and then `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a new checkout of `6df434e`, the first with the AHB slave's repair (`runs/full-e.rst`). Before the sign-off run the checkout moved to `f2d8837`, which changes only the testbench, the four-state check and documents; every stage is stamped with the content of its inputs and none ran again. It ran from 18:26 to 00:24 UTC, with 31.9 GB peak (the ECO stage).
 
@@ -58,7 +62,7 @@ The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_protocol.rst`), the design review table (`doc/design_review.rst`), the Murphi models of the completion protocol, the RTL at `N_BINS` = 16 with its registered core reset copies, the testbench with its reference model, both mode SDCs, synthesis with every register named after the RTL, floorplan and power grid, scan insertion and relinking in tree order, placement with the synthesis buffers removed and a buffer at each port, the clock tree with gates at their registers, hold repair in both modes, the scan-enable tree repaired in every repair, global routing without overflow, detailed routing, the ECO stage that routes the block again, fill, GDS and the hand-off views, with the integration notes (`doc/integration.rst`).
 
-Closed in run full-e, from an empty `build/` with the current RTL: detailed routing, DRC and LVS, global-route overflow, hold at every corner in both modes, the port registers and clock-pin slew (every clock item), the cell ceiling, IR drop and power.
+Closed in run full-e, from an empty `build/` with the RTL before `75f52f4`: detailed routing, DRC and LVS, global-route overflow, hold at every corner in both modes, the port registers and clock-pin slew (every clock item), the cell ceiling, IR drop and power.
 
 Open, each but the placed trial target, the SRAM clock lead, the AHB power-up condition and the mutants with a row in `signoff/pending`:
 
