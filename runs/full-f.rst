@@ -111,3 +111,82 @@ bank 8's SRAM into its ``r3_data`` registers (``reports/eco_hold_ss.rpt``)::
 
 The ECO stage's hold repair had met these on estimated wires (+10.1 ps), and the route along
 the kept guides took 16.5 ps back. A second ECO round was not run.
+
+Sign-off
+--------
+
+Before the sign-off run the checkout moved to ``52afa8a``, which changes the testbench, the
+four-state check, its bad inputs, documents and ``signoff/pending`` only, so no stage ran
+again. The pending rows in force named ``setup/func/SS``, ``hold/*/SS`` and
+``slew/*/SS`` with the ECO stage's figures. The sign-off run (``signoff run
+signoff/rtc_collector.toml -j 6 --record --out build/signoff/full``) ran from 06:34 to 07:43
+UTC, beside ``make views``'s last view sessions, ``make final_checks``, ``make pictures``
+and ``make compare_views``. Its checkout is outside the project's usual parent folder, so
+the lock check had nothing to compare (N/A); ``signoff lock`` in the project's checkout
+passed (``LOCK PASS``)::
+
+  OPEN  electrical   11 of 13 items passed, 1548 s
+          fail slew/func/SS: 3 pins over; worst _163145_/B1 0.3431 ns (at most 0.32), g_bank[11].u_slice.r3_data[53]$_DFF_P_/SI 0.3368 ns (at most 0.32) [open: ...]
+  OPEN  slack        33 of 36 items passed, 1559 s
+          fail setup/func/SS: -0.052127 ns (at least 0), g_bank[0].u_slice.wr0_valid$_SDFF_PP0_/QN to g_bank[1].u_slice.g_entry[3].u_gate.u_icg_part3/ENA; 93 of 65897 endpoints miss, by 1.349 ns in all [open: ...]
+          fail hold/func/SS: -0.006404 ns (at least 0), g_bank[8].u_slice.u_sram.u_macro/rd_out[45] to g_bank[8].u_slice.r3_data[45]$_DFF_P_/D; 3 of 65894 endpoints miss, by 0.01305 ns in all [open: ...]
+  FAIL  clocks       13 of 16 items passed, 2948 s
+          fail port_skew/func/SS/core_clk: 0.058044 ns (at most 0.04715), u_ingress0.input_data[91]$_DFF_P_/CLK at 0.7894, mean 0.7313; 5 of 788 port registers over
+          fail port_skew/func/TT/core_clk: 0.057962 ns (at most 0.04715), ...; 5 of 788 port registers over
+          fail port_skew/func/FF/core_clk: 0.058685 ns (at most 0.04715), ...; 5 of 788 port registers over
+  PASS  routing      6 of 6 items passed, 4122 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL rtc_collector (not signed off): 24 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+(the shift-mode items repeat the functional ones and are left out here). The run failed on
+the port registers of ``core_clk``: five of them lie 58 ps after the mean, against a window
+of 47.15 ps, at every corner. The ECO stage had found them 77.2 ps late at its first
+extraction and swapped their leaf clock buffers to SLVT, which took them to 58.9 ps, and
+its port-register balance is off by default (since run eco-k). Every other check passed or
+ended under its row: design, bench 16 of 16, coverage 3 of 3 (99.48% lines, 98.37%
+branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed survivors), gatesim 24 of 24,
+size (143,100 cells against the 310,000 of the limits), equiv 6 of 6, rtl 7 of 7 (8 of
+97,758 compare points rest on 20,000 random cycles), structure, crossings 7 of 7,
+placement, macros, grid, power (197.7 mW), IR (1.91%), DRC 3 of 3, LVS 7 of 7, corners,
+parasitics, sdc, constrained, exceptions and goals.
+
+.. list-table:: Sign-off figures, full-e and full-f
+   :header-rows: 1
+
+   * - figure
+     - full-e (``6df434e``)
+     - full-f (``75f52f4``)
+   * - setup at SS / TT / FF
+     - -40.7 / +66.3 / +126.0 ps
+     - -52.1 / +85.3 / +145.1 ps
+   * - setup endpoints missed at SS, TNS
+     - 44, -0.75 ns
+     - 93, -1.35 ns
+   * - hold at SS / TT / FF, both modes
+     - +3.1 / +7.9 / +6.1 ps
+     - -6.4 / +9.6 / +1.3 ps (3 endpoints missed at SS)
+   * - port registers from the mean, SS / TT / FF
+     - 33.0 / 33.1 / 35.6 ps (none over)
+     - 58.0 / 58.0 / 58.7 ps (5 of 788 over)
+   * - clock-pin slew at TT
+     - 47.1 ps (none over)
+     - 48.8 ps (none over)
+   * - slew misses at SS / TT / FF
+     - 30 / 4 / 1
+     - 3 / 0 / 0
+   * - router markers, DRC, LVS
+     - 0, 3 of 3, 7 of 7
+     - 0, 3 of 3, 7 of 7
+   * - power at TT, IR drop
+     - 197.8 mW, 1.92%
+     - 197.7 mW, 1.91%
+
+``make final_checks`` passed: SLVT 1.82% of 167,971 standard cells, the abstract check (5
+nets routed to the block's pins and across it), the floorplan check 22 of 22 and the chain
+check 24 of 24 on the final database, the shift through all 16 chains on the final netlist
+(``SCAN SHIFT PASS: 16 chains``) and the four-state check (``XCHECK PASS``, 458 samples).
+
+After the run, ``signoff/pending`` took a row for the port registers of ``core_clk`` with
+these figures (``af1dc7b``), and the setup and slew rows took the sign-off run's figures.
+With that row, ``signoff run --only clocks,slack,electrical -j 3 --out build/signoff/rows``
+on the same layout, from 07:23 UTC, ended slack and electrical OPEN again.

@@ -838,3 +838,15 @@ placed, macros aside.
      - 25,911 final
      - 1.54% final
      - 49% placed, 51% final
+   * - full-f
+     - ``75f52f4`` to ``52afa8a`` (testbench, checks, documents and pending rows only), ``make views THREADS=8`` from an empty build, then the sign-off run of ``make signoff``
+     - sign-off: SIGNOFF FAIL (clocks on the port registers of ``core_clk``, which no row named)
+     - placed -27.4; after the setup recheck -42.7; after global route -49.3; routed -63.3; -35.1 on estimates after the ECO repairs; final -52.1
+     - -0.74; -0.70; -1.48; -0.88; -0.47; -1.35
+     - final -6.4 SS (3 endpoints), +9.6 TT, +1.3 FF in both modes
+     - 0
+     - 0 router markers; routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 157,115 synthesized, 153,914 placed, 167,971 final
+     - 25,899 final
+     - 1.82% final
+     - 49% placed, 51% final

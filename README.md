@@ -8,72 +8,71 @@ The routed layout of run full-f, the first layout of the current RTL (macros lab
 
 ## Release 1.0
 
-Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); runs full-d and full-e built and judged them from an empty `build/` (below). The release note is `doc/release.rst`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, although no access asked for it, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. From `75f52f4` the slave's data-phase flag follows AHB-Lite in reset too, which mends it.
+Release 1.0 is commit `3b2fe76`, built and judged by run full-c: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean checkout (`runs/full-c.rst`). The run started at `cf76fc1`; its checkout moved to `748e5a8` before its clock-tree recheck ended, and, after its first ECO attempt stopped on GRT-0703, to `54f7b0b` and `3b2fe76`, where `make signoff` was run again and redid the ECO stage and everything after it. Between these commits only the ECO scripts, `signoff/pending` and records changed, and every stage is stamped with the content of its inputs, so the stages before the ECO are those that a clean run at `3b2fe76` makes. Commits after `3b2fe76` up to `c82d9fd` add records only; later ones change the floorplan, the thread counts, the ECO stage, synthesis, the tracker and bank-slice RTL, the shift constraints, the scan restitch and the clock-gate tree (below, "Changes after release 1.0"); runs full-d, full-e and full-f built and judged them from an empty `build/` (below). The release note is `doc/release.rst`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, although no access asked for it, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. From `75f52f4` the slave's data-phase flag follows AHB-Lite in reset too, which mends it.
 
 The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`; record wrote its 24 figures to `runs/signoff.csv` (not applicable in a recording run), and drc, lvs, ir, power, gatesim, rtl, equiv, crossings and the rest passed. `signoff run --release` was not run, since items stay in `signoff/pending`.
 
-## Latest layout: run full-f
+## Latest sign-off: run full-f
 
-Run full-f is `make views THREADS=8` from an empty `build/` in a new checkout of `75f52f4`, the first layout of the current RTL, whose AHB slave tracks its data phase as AHB-Lite defines it (`runs/full-f.rst`). It ran from 01:47 to 06:45 UTC (31.7 GB peak, the ECO stage): placed setup -27.4 ps at SS, global route -49.3 ps with no overflow, 0 router markers, and after the ECO stage setup -52.1 ps at SS, hold -6.4 ps at SS on three endpoints and 3 slew misses. Its sign-off run (`signoff run signoff/rtc_collector.toml -j 6 --record --out build/signoff/full`, from 06:34 UTC, at the checkout moved to `52afa8a`) found the port registers of `core_clk` over their window (5 of 788 at 58.0 to 58.7 ps), which no pending row named, so its clocks check failed; its slack and electrical checks ended OPEN under their rows. Its record is completed in `runs/full-f.rst` when the run ends. The sections below give run full-e, the latest complete sign-off, whose layout is of the RTL before `75f52f4`.
+Run full-f is `make views THREADS=8` from an empty `build/` in a new checkout of `75f52f4`, the first layout of the current RTL, whose AHB slave tracks its data phase as AHB-Lite defines it (`runs/full-f.rst`). It ran from 01:47 to 06:45 UTC (31.7 GB peak, the ECO stage). Its sign-off run, `signoff run signoff/rtc_collector.toml -j 6 --record --out build/signoff/full` as `make signoff` runs it, started from the same build at 06:34 UTC, while the last view sessions ran, with the checkout moved to `52afa8a`, which changes only the testbench, the four-state check, its bad inputs, documents and the pending rows; every stage is stamped with the content of its inputs and none ran again. `make final_checks` ran beside it.
 
-## Latest complete sign-off: run full-e
+The sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 24 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. The clocks check failed on the port registers of `core_clk`: 5 of 788 lie 58.0, 58.0 and 58.7 ps from the mean at SS, TT and FF, over the 47.15 ps window, which no pending row named. Slack ended OPEN under its rows (setup -52.1 ps at SS on 93 endpoints, hold -6.4 ps at SS on 3 endpoints in both modes), and so did electrical (3 slew misses at SS, none at TT and FF). Routing, DRC, LVS, IR (1.91%), power (197.7 mW), gatesim 24 of 24, rtl, equiv, crossings, bench, coverage and mutants passed. The lock check was not applicable in that checkout, which lies outside the project's usual parent folder; `signoff lock` in the project's checkout passed. `make final_checks` passed. The design is **not signed off**.
 
-Run full-e is `make views THREADS=8` and then `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` in a new checkout of `6df434e`, the first with the AHB slave's repair (`runs/full-e.rst`). Before the sign-off run the checkout moved to `f2d8837`, which changes only the testbench, the four-state check and documents; every stage is stamped with the content of its inputs and none ran again. It ran from 18:26 to 00:24 UTC, with 31.9 GB peak (the ECO stage).
+After the run the pending list took a row for the port registers of `core_clk` with full-f's figures (`af1dc7b`). The clocks, slack and electrical checks were run again with it on the same layout (`signoff run --only clocks,slack,electrical -j 3 --out build/signoff/rows`, from 07:23 UTC); slack and electrical ended OPEN again.
 
-Its sign-off run, judged with the pending rows narrowed to single items, ended `SIGNOFF FAIL rtc_collector (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Slack failed only because its `hold/*/FF` row had nothing under it (hold met at every corner in both modes, +3.1 ps at SS) while setup at SS, -40.7 ps on 44 endpoints, the best figure so far, stood under its row. Electrical failed on slew at TT (4 pins) and FF (1 pin), which no row named, besides 30 pins at SS under their row. Every clock item passed (port registers 33.0, 33.1 and 35.6 ps from the mean at SS, TT and FF, clock-pin slew 47.1 ps at TT), and so did routing, DRC, LVS, IR, power, gatesim, rtl, equiv and crossings. After the run the pending list took rows for slew at TT and FF with full-e's figures, and lost the hold row. `make final_checks` passed. The design is **not signed off**.
+## Earlier sign-offs: run full-e
 
-Run again on the same layout with the new rows at `37db84d` (`signoff run --only slack,electrical -j 2 --out build/signoff/rows`), both checks ended OPEN: `OPEN  electrical  7 of 13 items passed` (slew at SS, TT and FF in both modes, each under its row) and `OPEN  slack  35 of 36 items passed` (setup at SS). Every other check of full-e's sign-off run had passed, so the pending list now covers exactly what full-e misses.
-
-## Earlier sign-offs: runs eco-l and full-d
+Run full-e (`runs/full-e.rst`) was `make views THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` at `6df434e`, whose AHB slave cleared its data-phase flag only at an edge in both resets with HREADY high. Judged with its own pending rows it ended `SIGNOFF FAIL ... failed: slack, electrical`, on a hold row with nothing under it and on slew at TT and FF; with the rows corrected (`37db84d`) its slack and electrical checks ended OPEN. It met every clock item (port registers 33.0, 33.1 and 35.6 ps from the mean at SS, TT and FF) and hold at every corner (+3.1 ps at SS), with setup -40.7 ps at SS on 44 endpoints, the best figure so far, and 30, 4 and 1 slew misses at SS, TT and FF.
 
 Run full-d (`runs/full-d.rst`) was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` at `fbc2bf4`, before the AHB slave's repair. It ended `SIGNOFF OPEN ... open: slack, clocks, electrical`, with setup -43.5 ps at SS, hold met in both modes, port registers 59.3 ps from the mean at SS and 28, 14 and 14 slew misses at SS, TT and FF. Run eco-l (`runs/eco-l.rst`) took full-d's routed database through the ECO stage of `7579052` (the clock-buffer Vt swap, clock-pin buffers and load split) and ended `SIGNOFF FAIL ... failed: clocks; open: slack, electrical`, on a clocks row that its clock items had left empty; it met the clock items and slew at TT and FF (24 misses at SS), with setup -87.9 ps at SS and hold -10.4 ps at FF.
 
 ## Targets against results
 
-The column full-c is release 1.0 (`3b2fe76`), the column full-d the run from an empty `build/` before the AHB slave's repair (at `fbc2bf4`), and the column full-e the latest run, from an empty `build/` at `6df434e`. Run eco-l's figures are in `runs/eco-l.rst`. Figures come from each run's sign-off run unless a stage is named.
+The column full-c is release 1.0 (`3b2fe76`), the column full-e the run from an empty `build/` at `6df434e`, and the column full-f the latest run, from an empty `build/` at `75f52f4`. The figures of runs full-d and eco-l are in `runs/full-d.rst` and `runs/eco-l.rst`. Figures come from each run's sign-off run unless a stage is named.
 
-| target | specification | full-c (release 1.0) | full-d (`fbc2bf4`) | full-e (`6df434e`) | state |
+| target | specification | full-c (release 1.0) | full-e (`6df434e`) | full-f (`75f52f4`) | state |
 |---|---|---|---|---|---|
-| sustained ingress and dispatch rate | 2 rays per cycle | 2.000 and 2.000 in the bench and in the gate-level runs on the final netlist | 2.0000 and 2.0000 in the bench and in each of the four gate-level workload runs on the final netlist | 2.0000 and 2.0000 in the bench and in each of the four gate-level workload runs on the final netlist | met |
-| completions and tokens | 2 per cycle (DR-1) | 2.000 and 2.000 | 2.0000 and 2.0000, bench and final netlist | 2.0000 and 2.0000, bench | met |
-| bank read, request to dispatch register | at most 6 cycles, equal for every bank | 6 for all 16 start banks, bench and final netlist | 6 (minimum and maximum 6) in the bench and in the four gate-level workload runs on the final netlist | 6 (minimum and maximum 6) in the bench and in every gate-level run on the final netlist (44 runs with a bank read) | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (99.5% lines, 98.3% branches, 29 of 30, 19 of 20) | bench 16 of 16, coverage 3 of 3 (99.5% lines, 98.4% branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed survivors) | bench 16 of 16, coverage 3 of 3 (99.5% lines, 98.4% branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed survivors) | met |
+| sustained ingress and dispatch rate | 2 rays per cycle | 2.000 and 2.000 in the bench and in the gate-level runs on the final netlist | 2.0000 and 2.0000 in the bench and in each of the four gate-level workload runs on the final netlist | 2.0000 and 2.0000 in the bench; gatesim 24 of 24 on both netlists | met |
+| completions and tokens | 2 per cycle (DR-1) | 2.000 and 2.000 | 2.0000 and 2.0000, bench | 2 and 2, bench | met |
+| bank read, request to dispatch register | at most 6 cycles, equal for every bank | 6 for all 16 start banks, bench and final netlist | 6 (minimum and maximum 6) in the bench and in every gate-level run on the final netlist (44 runs with a bank read) | 6 (minimum and maximum 6) in the bench | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (99.5% lines, 98.3% branches, 29 of 30, 19 of 20) | bench 16 of 16, coverage 3 of 3 (99.5% lines, 98.4% branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed survivors) | bench 16 of 16, coverage 3 of 3 (99.48% lines, 98.37% branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed survivors) | met |
 | gate-level bench | every run on both netlists | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 | met |
-| netlist equal to RTL and synthesis | proved | rtl 7 of 7 (8 of 96,636 compare points rest on 20,000 random cycles), equiv 6 of 6 | rtl 7 of 7 (8 of 97,758 compare points rest on 20,000 random cycles), equiv 6 of 6 (470 of 470 outputs, 31,540 of 31,540 registers) | rtl 7 of 7 (8 of 97,761 compare points rest on 20,000 random cycles), equiv 6 of 6 | met |
+| netlist equal to RTL and synthesis | proved | rtl 7 of 7 (8 of 96,636 compare points rest on 20,000 random cycles), equiv 6 of 6 | rtl 7 of 7 (8 of 97,761 compare points rest on 20,000 random cycles), equiv 6 of 6 | rtl 7 of 7 (8 of 97,758 compare points rest on 20,000 random cycles), equiv 6 of 6 | met |
 | crossings | every crossing listed and proved | 7 of 7 | 7 of 7 | 7 of 7 | met |
-| cell count | at most 310,000, twice the planned size (corrected at trial synthesis from 50,000 to about 155,000; `N_BINS` 16 gave 150,336) | 154,297 synthesized (140,006 without buffers), 150,975 placed | 157,274 standard cells synthesized (143,166 logic cells), 154,028 placed, 168,679 on the final database | 156,722 standard cells synthesized (143,204 without buffers), 153,638 placed, 167,775 on the final database | met |
-| outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | 636 x 162 um, 49% placed, 51.0% final | 636 x 162 um, 49% placed, 51% final | met |
-| placed setup slack (trial target) | no worse than -47 ps at SS | -101.7 ps | +0.4 ps | -49.0 ps (a 32-bit counter's carry chain; -9.6 ps after the tree) | met in full-d, missed by 2 ps in full-e |
-| port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 34.2 / 22.4 ps at the tree; 59.3 ps at SS, 54.2 at TT, 50.2 at FF on the final database (7 of 788 over at each) | 30.1 / 25.8 ps at the tree; 33.0 ps at SS, 33.1 at TT, 35.6 at FF on the final database, none over | met in full-e |
-| clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | 91.3 ps, 9 of 31,540 pins over | 47.1 ps, no pin over | met in full-e |
-| SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | 48.2 to 81.9 ps at the tree (two SRAMs under 60 ps) | 42.6 to 89.3 ps at the tree (two SRAMs under 60 ps) | missed at two SRAMs (hold at their inputs met) |
-| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 4,114: 2,770 tree, 111 shift mode, 726 global route, 507 ECO stage | 2,744 tree, 49 shift mode, 342 ECO stage (the global route's repair not counted) | met |
+| cell count | at most 310,000, twice the planned size (corrected at trial synthesis from 50,000 to about 155,000; `N_BINS` 16 gave 150,336) | 154,297 synthesized (140,006 without buffers), 150,975 placed | 156,722 standard cells synthesized (143,204 without buffers), 153,638 placed, 167,775 on the final database | 157,115 standard cells synthesized (143,454 without buffers), 153,914 placed, 167,971 on the final database | met |
+| outline, starting utilization | at most 103,032 um2, 48% | 636 x 162 um, 49% | 636 x 162 um, 49% placed, 51% final | 636 x 162 um, 49% placed, 51% final | met |
+| placed setup slack (trial target) | no worse than -47 ps at SS | -101.7 ps | -49.0 ps (a 32-bit counter's carry chain; -9.6 ps after the tree) | -27.4 ps | met in full-d and full-f, missed by 2 ps in full-e |
+| port registers | within 47 ps of the mean at SS and FF | 37.6 / 32.7 ps at the tree; 99.0 ps at SS, 89.8 at TT, 84.1 at FF on the final database | 30.1 / 25.8 ps at the tree; 33.0 ps at SS, 33.1 at TT, 35.6 at FF on the final database, none over | 37.7 / 21.1 ps at the tree; 58.0 ps at SS, 58.0 at TT, 58.7 at FF on the final database (5 of 788 over) | met in full-e, missed in full-f (5 of 788), in `signoff/pending` |
+| clock-pin slew at TT | at most 60 ps | 156.9 ps, 98 of 31,166 pins over | 47.1 ps, no pin over | 48.8 ps, no pin over | met in full-e and full-f |
+| SRAM clock lead at FF | 60 to 100 ps | 43.4 to 84.8 ps | 42.6 to 89.3 ps at the tree (two SRAMs under 60 ps) | 49.1 to 88.5 ps at the tree (one SRAM under 60 ps) | missed at two SRAMs in full-e and one in full-f |
+| hold buffers | a few thousand | 5,681 functional and 1,445 shift | 2,744 tree, 49 shift mode, 342 ECO stage (the global route's repair not counted) | 2,684 tree, 22 shift mode, 161 ECO stage (the global route's repair not counted) | met |
 | global-route overflow | none | 0 on every layer | 0 on every layer | 0 on every layer | met |
-| setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | -43.5 ps at SS (130 of 65,897 endpoints, TNS -2.3 ns), +67.3 ps at TT, +127.8 ps at FF | -40.7 ps at SS (44 of 65,899 endpoints, TNS -0.75 ns), +66.3 ps at TT, +126.0 ps at FF | missed at SS, in `signoff/pending` |
-| hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | +9.6 ps at SS, +14.7 at TT, +7.2 at FF in both modes | +3.1 ps at SS, +7.9 at TT, +6.1 at FF in both modes | met |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | 39 slew misses at SS (worst 370 ps), no capacitance miss, every port buffered | 28 slew misses at SS (worst 426 ps), 14 at TT and 14 at FF; no capacitance miss | 30 slew misses at SS (worst 519 ps), 4 at TT and 1 at FF; no capacitance miss | slew missed, in `signoff/pending` |
-| LVS, IR drop, power | clean, at most 3% | LVS 7 of 7, IR 2 of 2, power 4 of 4 | LVS 7 of 7, IR 2 of 2 (1.91%), power 4 of 4 (198.4 mW) | LVS 7 of 7, IR 2 of 2 (1.92%), power 4 of 4 (197.8 mW) | met |
-| ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | setup -64.3 to -43.5 ps at SS; hold -22.3 / -19.5 ps to +9.6 / +7.2 ps (SS / FF); 0 router markers | setup -70.7 to -40.7 ps at SS; hold -8.7 to +6.1 ps at FF; port registers 47.2 to 33.0 ps at SS; 0 router markers | run, setup not closed |
+| setup on the final database | 0 ps at every corner | -89.8 ps at SS (867 of 64,768 endpoints, TNS -26.6 ns) | -40.7 ps at SS (44 of 65,899 endpoints, TNS -0.75 ns), +66.3 ps at TT, +126.0 ps at FF | -52.1 ps at SS (93 of 65,897 endpoints, TNS -1.35 ns), +85.3 ps at TT, +145.1 ps at FF | missed at SS, in `signoff/pending` |
+| hold on the final database | 0 ps in both modes | -22.4 ps at SS, -5.8 at TT, -17.5 at FF (84, 18 and 257 endpoints) | +3.1 ps at SS, +7.9 at TT, +6.1 at FF in both modes | -6.4 ps at SS (3 endpoints) in both modes, +9.6 at TT, +1.3 at FF | met in full-e, missed at SS in full-f, in `signoff/pending` |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | 39 slew misses at SS (worst 370 ps), no capacitance miss, every port buffered | 30 slew misses at SS (worst 519 ps), 4 at TT and 1 at FF; no capacitance miss | 3 slew misses at SS (worst 343 ps), none at TT and FF; no capacitance miss | slew missed at SS, in `signoff/pending` |
+| LVS, IR drop, power | clean, at most 3% | LVS 7 of 7, IR 2 of 2, power 4 of 4 | LVS 7 of 7, IR 2 of 2 (1.92%), power 4 of 4 (197.8 mW) | LVS 7 of 7, IR 2 of 2 (1.91%), power 4 of 4 (197.7 mW) | met |
+| ECO stage | fixes the last violations | setup -117.3 to -89.8 ps at SS; hold -20.2 / -36.7 to -22.4 / -17.5 ps; 1 router marker | setup -70.7 to -40.7 ps at SS; hold -8.7 to +6.1 ps at FF; port registers 47.2 to 33.0 ps at SS; 0 router markers | setup -63.3 to -52.1 ps at SS; hold -3.7 ps at FF to -6.4 ps at SS; port registers 77.2 to 58.9 ps at SS; 0 router markers | run, setup not closed |
 | detailed route, DRC | clean | routing 5 of 6: one M4 spacing marker; drc 3 of 3 | routing 6 of 6, drc 3 of 3 | routing 6 of 6, drc 3 of 3 | met |
 
-The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in full-c, full-d and full-e); `make final_checks` then runs the project's own checks on the final layout. In full-e all passed: SLVT 1.54% of 167,775 standard cells, the abstract check, the floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the final netlist, and the four-state check. `make signoff` ended with exit status 2 (make's, from the sign-off verdict) after the sign-off run's 71 minutes; `make views` before it had taken 4 hours 46 minutes.
+The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 6 --out build/signoff/full` (with `--record` in full-c, full-d, full-e and full-f); `make final_checks` then runs the project's own checks on the final layout. In full-f all passed: SLVT 1.82% of 167,971 standard cells, the abstract check, the floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the final netlist, and the four-state check (458 samples over its four power-ups). `make views` took 4 hours 58 minutes, and the sign-off run 69 minutes.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_protocol.rst`), the design review table (`doc/design_review.rst`), the Murphi models of the completion protocol, the RTL at `N_BINS` = 16 with its registered core reset copies, the testbench with its reference model, both mode SDCs, synthesis with every register named after the RTL, floorplan and power grid, scan insertion and relinking in tree order, placement with the synthesis buffers removed and a buffer at each port, the clock tree with gates at their registers, hold repair in both modes, the scan-enable tree repaired in every repair, global routing without overflow, detailed routing, the ECO stage that routes the block again, fill, GDS and the hand-off views, with the integration notes (`doc/integration.rst`).
 
-Closed in run full-e, from an empty `build/` with the RTL before `75f52f4`: detailed routing, DRC and LVS, global-route overflow, hold at every corner in both modes, the port registers and clock-pin slew (every clock item), the cell ceiling, IR drop and power.
+Closed in run full-f, from an empty `build/` with the current RTL: detailed routing, DRC and LVS, global-route overflow, hold at TT and FF in both modes, clock-pin slew, slew at TT and FF, the placed setup trial target, the cell ceiling, IR drop and power. Run full-e, with the RTL before `75f52f4`, also met the port registers and hold at SS.
 
-Open, each but the placed trial target, the SRAM clock lead, the AHB power-up condition and the mutants with a row in `signoff/pending`:
+Open, each but the SRAM clock lead, the AHB power-up condition and the mutants with a row in `signoff/pending`:
 
-- Setup at SS: -40.7 ps on 44 endpoints (TNS -0.75 ns) in full-e, the best figure so far, with TT and FF met. The worst paths are `tex_ready` into the coalescer's skid clock-gate enables (-40.7 ps) and the bank slices' port 0 write valid into another slice's entry clock-gate enables (-26.4 ps in the ECO stage's timing). Earlier: full-d -43.5 ps, eco-l -87.9 ps, eco-h -98.3 ps, full-c -89.8 ps. The ECO stage's route moves setup by up to 43 ps from its estimates (full-e -29.3 to -40.7 ps, eco-l -44.7 to -87.9 ps). The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
-- Slew: 30, 4 and 1 data pins over 320 ps at SS, TT and FF in full-e (worst 519 ps at SS, at `eco_r1a_load_buffer_11/A`); eco-l had 24, 0 and 0. The worst pins are the inputs of the buffers that the ECO stage puts at the centroids of long nets' slow loads, at the end of wires that the router detours on M2 and M3. A repeater on the detoured wire, or routing those nets on M4 and above, was not tried. No capacitance miss.
-- Placed setup at SS with ideal clocks: -49.0 ps in full-e, 2 ps beyond the trial target of -47 ps, on the carry chain of one 32-bit counter (`u_counters.count[8]`); the tree stage's repair took it to -9.6 ps. Full-d met it (+0.4 ps) with its own netlist, synthesized before the AHB slave's repair in a checkout at another path.
-- The SRAM clock lead at FF is under 60 ps at two SRAMs (42.6 ps at the least, at full-e's tree); hold at their inputs is met.
+- Setup at SS: -52.1 ps on 93 endpoints (TNS -1.35 ns) in full-f, with TT and FF met; the best figure is full-e's -40.7 ps (44 endpoints). The worst paths are the bank slices' port 0 write valid into another slice's entry clock-gate enables and `tex_ready` into the coalescer's clock-gate enables. Earlier: full-d -43.5 ps, eco-l -87.9 ps, eco-h -98.3 ps, full-c -89.8 ps. The ECO stage's route moves setup by up to 43 ps from its estimates (full-f -35.1 to -52.1 ps, full-e -29.3 to -40.7 ps, eco-l -44.7 to -87.9 ps). The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
+- Hold at SS: -6.4 ps on 3 endpoints in both modes in full-f, from bank 8's SRAM into its `r3_data` registers, whose clock passes bank 8's capture clock gate. The ECO stage's hold repair met them on estimated wires (+10.1 ps) and its route took 16.5 ps back. A second ECO round was not run. Full-e met hold at every corner.
+- Port registers of `core_clk`: 5 of 788 at 58.0 to 58.7 ps from the mean in full-f, over the 47.15 ps window, with `u_ingress0.input_data[91]` the latest. The ECO stage swapped their leaf clock buffers to SLVT, which took them from 77.2 to 58.9 ps at SS; its port-register balance (`ECO_PORT_BALANCE=1`) is off by default since run eco-k, where it did not settle. Full-e met the window (33.0 ps).
+- Slew: 3 data pins over 320 ps at SS in full-f (worst 343 ps at `_163145_/B1`), none at TT and FF; full-e had 30, 4 and 1 at the inputs of the ECO stage's load-split buffers. No capacitance miss.
+- The SRAM clock lead at FF is under 60 ps at one SRAM (49.1 ps at the least, at full-f's tree).
 - At power-up the AHB slave's data-phase flag becomes known at the first `fab_clk` edge at which `ahb_hready` is high (Interface specification, Resets). On a bus whose data-phase multiplexor starts with this slave's data phase open, and whose master then never sees HREADY high before the release, the first response after the release can be an ERROR. AHB-Lite asks every slave to hold HREADYOUT high during reset; this slave holds it low, as the interface specification states, so that an access accepted in reset ends with ERROR.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
 - `signoff run --release` was not run, since items stay in `signoff/pending`; release 1.0 stays full-c's.
-- The integration notes (`doc/integration.rst`) describe full-e's views, which come from a layout that misses setup and slew as above; `make compare_views` on them ran beside the sign-off run.
+- The integration notes (`doc/integration.rst`) describe full-e's views, the layout of the RTL before `75f52f4`; `make compare_views` ran on full-f's views, but the notes were not brought up to them.
 
 ## Changes after release 1.0
 
@@ -130,4 +129,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 
 `scripts/rtl_equiv.sh REFERENCE_RTL REVISED_RTL` compares `rtc_numbering` (at `N_BINS`, 16 by default), `rtc_bank_slice` (at every `BANK` from 0 to 15), `rtc_dispatch` and `rtc_env_coalescer` between two RTL folders. You can take either folder from a commit with `git archive`. Each module is proven in an SBY miter by k-induction, or where induction does not close, checked from reset to a bounded depth that the result line gives. The ports must match by name and width, and every output must be equal from the first reset edge on, with `scan_en` low. Registers of the same name are paired, clock gates become clock enables on both sides, and the memory wrappers are black boxes whose read data both versions share. Undefined bits read as 0 in both versions, as in synthesis. `EQUIV_MODULES` limits the run to some of the four modules. Anything not proven, including a missing tool or a time-out, fails the run.
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 23 minutes (1,357 s) on this machine at commit `70c0961`, beside the clock-tree stage of run full-f, and passed (`ci: all checks passed`; bench, coverage and mutants, the four-state check's four power-ups, every bad input failed as expected). Earlier clean clones passed at `3f1ea77` in 1,546 s, at `b407cf7` in 1,485 s and at `94d6ffa` in 1,257 s. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-e (`make views THREADS=8` and `make signoff THREADS=8` from an empty `build/`), synthesis and placement took about 34 minutes, the clock-tree stages 32 (4 threads), global routing 56 (4 threads, 5.6 GB), detailed routing 60 (25.9 GB), the ECO stage 91 (31.9 GB), fill, GDS and the views about 12, and its sign-off run 71 minutes (`-j 6`, 25.7 GB). `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default. `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` and `ECO_LOAD_SPLIT=0` turn off the ECO stage's clock-buffer Vt swap, clock-pin buffers and load split. In run eco-l the ECO stage took 84 minutes (31.8 GB, its detailed route 46 minutes) and its sign-off run 64.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. A clean clone ran `.ci/run` with an empty `HOME` in 23 minutes (1,357 s) on this machine at commit `70c0961`, beside the clock-tree stage of run full-f, and passed (`ci: all checks passed`; bench, coverage and mutants, the four-state check's four power-ups, every bad input failed as expected). Earlier clean clones passed at `3f1ea77` in 1,546 s, at `b407cf7` in 1,485 s and at `94d6ffa` in 1,257 s. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`); a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist (`9fe9650`); full-d's, in a new checkout, had sel-1's 157,294 cells. In run full-f (`make views THREADS=8` from an empty `build/`, then the sign-off run), synthesis and placement took about 45 minutes, the clock-tree stages 39 (4 threads), global routing 58 (4 threads, 5.7 GB), detailed routing 53 (25.9 GB), the ECO stage 86 (31.7 GB), fill, GDS and the views about 12, and its sign-off run 69 minutes (`-j 6`). `ECO_ROUTE` (`full`, `changed`, `guides`) sets the ECO stage's route; `guides` is the default. `ECO_PORT_BALANCE=1` balances the port registers again in the ECO stage; it is off by default. `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` and `ECO_LOAD_SPLIT=0` turn off the ECO stage's clock-buffer Vt swap, clock-pin buffers and load split. In run eco-l the ECO stage took 84 minutes (31.8 GB, its detailed route 46 minutes) and its sign-off run 64.
