@@ -9,22 +9,24 @@ specification gives what the block does at its ports and registers. These notes 
 you need to place, connect and time it.
 
 Release 1.0 is run full-c (commit ``3b2fe76``). These notes describe the views of the later
-run full-e, which ran ``make views`` and then ``make signoff`` from an empty ``build/`` at
-commit ``6df434e``. ``make views`` built them from the final database after the ECO stage and
-fill. The checkout moved to ``f2d8837`` before the sign-off run, and because that commit
-changes only the testbench, the checks and documents, no stage ran again. That layout did
-**not** sign off. Its sign-off run ended FAIL, with setup at -40.7 ps at SS and slew over the
-limit at 30 pins at SS, 4 at TT and 1 at FF, while the clock check passed. Its timing figures
-are therefore those of a block that still misses these limits. Every figure below names the
+run full-f, which ran ``make views`` from an empty ``build/`` at commit ``75f52f4``, and then
+the sign-off run on the same build with the checkout at ``52afa8a``, which changes only the
+testbench, the checks, documents and the pending rows, so no stage ran again. ``make views``
+built the views from the final database after the ECO stage and fill. That layout did
+**not** sign off. Its sign-off run ended FAIL on the port registers of ``core_clk`` (5 of 788
+up to 58.7 ps from the mean, against 47.15 ps), with setup at -52.1 ps and hold at -6.4 ps at
+SS, and slew over the limit at 3 pins at SS. Its timing figures are therefore those of a
+block that still misses these limits. Every figure below names the
 run that made it. Run views-a is the placed database of an earlier netlist with fill added,
 on which the view scripts were first tried, and run route-c is the routed database of run
 full-b without its ECO stage. The tables of insertion delay, abstract against block, scan
 chains and power are printed by ``scripts/integration_tables.py`` from the build folder and
-the sign-off output of run full-e.
+the sign-off output of run full-f.
 
-Against the views of the previous run from an empty build, full-d (commit ``fbc2bf4``), the
-latest insertion delay of ``core_clk`` is 28 to 34 ps shorter at each corner and that of
-``fab_clk`` 9 to 11 ps longer.
+Against the views of the previous run from an empty build, full-e (commit ``6df434e``), the
+latest insertion delay of ``core_clk`` is 5 to 14 ps longer at each corner and that of
+``fab_clk`` 7 to 10 ps shorter. The pins, the supply grid and the number of arcs are the
+same.
 
 
 Views
@@ -68,7 +70,7 @@ The timing abstract of each corner is written in a session that loads that corne
 because with several corners loaded every model takes the slow corner's clock-to-output. It
 is written from the functional constraints without ``set_driving_cell`` (the session sets
 ``timing_model_view``), because ``write_timing_model`` adds the driving cell to every arc.
-The session stops if a driver is still set. Run full-e wrote 852 pins and 1,162 arcs at
+The session stops if a driver is still set. Run full-f wrote 852 pins and 1,162 arcs at
 each corner.
 
 
@@ -80,7 +82,7 @@ edge, on M5 at the north and south edges and on M4 at the east and west edges. P
 block with its origin on the 48 nm grid of the M4 and M5 tracks in both directions, so that
 every pin lies on a track of the core. ``make check_abstract`` places it at (30.24, 30.24) um.
 
-.. list-table:: Pin sides, run full-e
+.. list-table:: Pin sides, run full-f
    :header-rows: 1
 
    * - edge
@@ -174,7 +176,7 @@ the core can route over the block on M8 between the straps and on M9 between the
      - 21.6
      - mesh and supply pins
 
-In run full-e the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
+In run full-f the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
 multiples of 21.6 um, and the VDD pins 29 straps at x = 7.76 um plus multiples of 21.6 um,
 each from y = 2.151 to 159.849 um. The block's M8 straps lie at y = 5.36 um (VSS) and
 7.76 um (VDD) plus multiples of 21.6 um.
@@ -199,25 +201,25 @@ and you must not add the insertion delay again with ``set_clock_latency``. The a
 gives the insertion delay as its ``min_clock_tree_path`` and ``max_clock_tree_path``, which
 you can use to balance the core's tree.
 
-.. list-table:: Insertion delay in the abstract, run full-e (ps)
+.. list-table:: Insertion delay in the abstract, run full-f (ps)
    :header-rows: 1
 
    * - corner
      - ``core_clk``
      - ``fab_clk``
    * - SS
-     - 536.5 to 818.1
-     - 74.0 to 84.8
+     - 522.1 to 825.9
+     - 67.6 to 75.2
    * - TT
-     - 412.9 to 628.5
-     - 58.4 to 67.9
+     - 407.8 to 633.2
+     - 53.5 to 59.9
    * - FF
-     - 341.3 to 518.0
-     - 48.9 to 58.3
+     - 340.7 to 532.0
+     - 45.2 to 50.9
 
 The values are the ``cell_rise`` of the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin in ``rtc_collector_ss.lib``, ``_tt.lib`` and
-``_ff.lib`` of run full-e. They give the rising edge at the earliest and the latest register,
+``_ff.lib`` of run full-f. They give the rising edge at the earliest and the latest register,
 from a clock pin without a driver, on the final layout. The range includes the clock gates'
 own clock pins, which the tree reaches ahead of their registers.
 
@@ -356,7 +358,7 @@ mixes the two domains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ASAP
 flip-flops have only an inverted output, so a chain of odd length returns the complement of
 what entered it.
 
-.. list-table:: Scan chains, run full-e
+.. list-table:: Scan chains, run full-f
    :header-rows: 1
 
    * - chains
@@ -371,19 +373,15 @@ what entered it.
      - ``core_clk``
      - 2,246
      - even
-   * - 14
-     - ``fab_clk``
-     - 44
-     - even
-   * - 15
+   * - 14 and 15
      - ``fab_clk``
      - 43
      - odd
 
 The clock tree stage links the chains again in tree order and rewrites the chain list
 (``reports/scan_chains.txt``), which gives each chain's length, parity and end flip-flops.
-The table comes from that list in run full-e, which holds 31,541 scan flip-flops. The shift
-simulation on the final netlist of run full-e passed on all 16 chains.
+The table comes from that list in run full-f, which holds 31,540 scan flip-flops. The shift
+simulation on the final netlist of run full-f passed on all 16 chains.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and pulse
 ``core_clk`` and ``fab_clk`` together at 100 MHz. ``scan_en`` is also the test enable of
@@ -394,31 +392,31 @@ every clock gate, so the gated registers shift with the others. In functional mo
 Power and supply drop
 ---------------------
 
-The sign-off run of full-e took the power on the final netlist with its parasitics on the
-testbench's ``workload`` run (9,267 ns at the functional periods) at TT, and the static drop
+The sign-off run of full-f took the power on the final netlist with its parasitics on the
+testbench's ``workload`` run at the functional periods at TT, and the static drop
 of each rail with ideal supplies at the M9 pins.
 
-.. list-table:: Power and static drop, run full-e
+.. list-table:: Power and static drop, run full-f
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 197.8 mW
+     - 197.7 mW
    * - SRAM macros
-     - 118.8 mW
+     - 118.7 mW
    * - sequential cells
-     - 27.3 mW
+     - 27.4 mW
    * - combinational cells
-     - 26.4 mW
+     - 26.1 mW
    * - clock tree
-     - 25.3 mW
+     - 25.6 mW
    * - leakage, included above
      - 2.9 mW
    * - static drop on VDD
      - 12.7 mV (1.81%)
    * - static drop on VSS
-     - 13.4 mV (1.92%)
+     - 13.4 mV (1.91%)
 
 The drops of the block and of the core's grid add, and the limit of 3% per rail is shared
 between them. With the figures above, the core's grid has 1.19% on VDD and 1.08% on VSS left
@@ -433,10 +431,10 @@ the same corner in a one-instance wrapper, with the functional constraints of th
 each reference pin replaced by its clock arrival, so both sides see the same arrival times
 at the ports. It gives setup and hold at the inputs and clock-to-output at the outputs, in
 ps from the clock edge at the block's clock pin. The table comes from ``make compare_views``
-on the views of run full-e, with the exceptions that end at internal pins (the reset pins'
+on the views of run full-f, with the exceptions that end at internal pins (the reset pins'
 paths to their synchronizers) left out of the wrapper's constraints.
 
-.. list-table:: Abstract minus block over every timed port of a group, run full-e (ps)
+.. list-table:: Abstract minus block over every timed port of a group, run full-f (ps)
    :header-rows: 1
 
    * - group
@@ -447,65 +445,65 @@ paths to their synchronizers) left out of the wrapper's constraints.
      - FF setup or latest
      - FF hold or earliest
    * - ingress in
-     - -56.9 to -40.6
-     - -55.7 to -42.3
-     - -42.7 to -31.5
-     - -42.1 to -32.1
-     - -34.5 to -26.1
-     - -34.4 to -26.2
+     - -58.3 to -43.0
+     - -58.2 to -45.8
+     - -44.0 to -33.0
+     - -44.2 to -34.9
+     - -36.0 to -27.1
+     - -36.3 to -28.8
    * - completions in
-     - -47.5 to -42.6
-     - -49.7 to -45.3
-     - -35.7 to -32.4
-     - -37.2 to -34.1
-     - -29.0 to -26.5
-     - -30.1 to -27.7
+     - -48.9 to -43.3
+     - -50.9 to -45.9
+     - -36.9 to -32.8
+     - -38.3 to -34.5
+     - -30.1 to -26.8
+     - -31.2 to -28.0
    * - AHB in
-     - -15.7 to -0.7
-     - -19.1 to -16.3
-     - -14.1 to -3.9
-     - -10.3 to -8.3
-     - -12.3 to -4.7
-     - -7.3 to -5.0
+     - -22.8 to -1.8
+     - -17.8 to -14.0
+     - -18.4 to -3.9
+     - -10.7 to -7.9
+     - -15.8 to -4.8
+     - -7.7 to -4.5
    * - dispatch out
-     - +22.0 to +53.3
-     - +33.8 to +69.8
-     - +14.3 to +35.8
-     - +24.4 to +47.9
-     - +10.1 to +24.1
-     - +19.2 to +34.3
+     - +9.4 to +43.7
+     - +26.5 to +63.4
+     - +6.6 to +30.1
+     - +19.5 to +43.4
+     - +4.8 to +21.1
+     - +15.4 to +31.9
    * - scatter-back out
-     - -2.5 to +38.4
-     - +20.9 to +83.4
-     - -1.4 to +26.3
-     - +15.5 to +57.8
-     - -0.9 to +18.3
-     - +12.2 to +42.5
+     - -2.0 to +22.2
+     - +21.4 to +44.3
+     - -1.1 to +14.4
+     - +15.8 to +32.2
+     - -0.7 to +10.2
+     - +12.2 to +25.4
    * - texture out
-     - -0.7 to +80.8
-     - +23.5 to +94.2
-     - -0.1 to +54.2
-     - +17.4 to +64.5
-     - +0.1 to +38.0
-     - +13.8 to +46.8
+     - -0.7 to +79.7
+     - +21.6 to +90.7
+     - 0.0 to +54.1
+     - +16.5 to +63.1
+     - +0.2 to +38.7
+     - +13.1 to +46.7
    * - AHB out
-     - -2.7 to +25.1
-     - +17.9 to +132.4
-     - +1.6 to +19.8
-     - +15.5 to +95.8
-     - +2.7 to +15.3
-     - +13.1 to +74.3
+     - -2.0 to +20.9
+     - +18.3 to +60.8
+     - +1.3 to +16.2
+     - +15.4 to +44.2
+     - +2.6 to +13.1
+     - +13.0 to +35.1
 
 At an input a negative difference means that the abstract asks for less than the block, so
 it is optimistic. At an output a positive difference means that the abstract's data leaves
-later than the block's. On the views of run full-e the abstract is optimistic at the core
-inputs by 41 to 57 ps at SS, 32 to 43 ps at TT and 26 to 35 ps at FF, 5 to 7% of the latest
+later than the block's. On the views of run full-f the abstract is optimistic at the core
+inputs by 43 to 58 ps at SS, 33 to 44 ps at TT and 27 to 36 ps at FF, 5 to 7% of the latest
 insertion delay of ``core_clk`` at each corner, because it carries no derate. Its earliest
-clock-to-output is later than the block's by 18 to 132 ps at SS, 16 to 96 ps at TT and 12 to
-74 ps at FF, because it has one arc per output, taken from the latest path. The largest
-differences are at ``ahb_hreadyout`` and ``ahb_hresp`` (132 and 126 ps at SS), which are
-launched by the second stage of the fabric reset synchronizer (``u_fab_reset``), followed by
-the texture outputs (94 ps) and ``sb_final`` (83 ps). Hold at a receiving neighbour must
+clock-to-output is later than the block's by 18 to 91 ps at SS, 15 to 63 ps at TT and 12 to
+47 ps at FF, because it has one arc per output, taken from the latest path. The largest
+differences are at the texture outputs (up to 91 ps at SS), followed by the dispatch outputs
+(63 ps) and ``ahb_hreadyout`` and ``ahb_hresp`` (60 and 61 ps), which are launched by the
+second stage of the fabric reset synchronizer (``u_fab_reset``). Hold at a receiving neighbour must
 therefore be timed with the netlist and the SPEF.
 
 
@@ -527,4 +525,4 @@ Limits of the views
   1.0 mW for each register file). The SRAM timing at SS and FF, the power and the supply drop
   rest on them and are estimates.
 - The view scripts were first tried on the unrouted stand-in of run views-a. Runs route-c,
-  full-c, full-d and full-e built every view, the SPEF among them, on the routed layout.
+  full-c, full-d, full-e and full-f built every view, the SPEF among them, on the routed layout.

@@ -72,7 +72,7 @@ Open, each but the SRAM clock lead, the AHB power-up condition and the mutants w
 - At power-up the AHB slave's data-phase flag becomes known at the first `fab_clk` edge at which `ahb_hready` is high (Interface specification, Resets). On a bus whose data-phase multiplexor starts with this slave's data phase open, and whose master then never sees HREADY high before the release, the first response after the release can be an ERROR. AHB-Lite asks every slave to hold HREADYOUT high during reset; this slave holds it low, as the interface specification states, so that an access accepted in reset ends with ERROR.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
 - `signoff run --release` was not run, since items stay in `signoff/pending`; release 1.0 stays full-c's.
-- The integration notes (`doc/integration.rst`) describe full-e's views, the layout of the RTL before `75f52f4`; `make compare_views` ran on full-f's views, but the notes were not brought up to them.
+- The integration notes (`doc/integration.rst`) describe full-f's views (`make compare_views` and `scripts/integration_tables.py` on full-f's build and sign-off output), which come from a layout that misses the port registers, setup, hold and slew as above.
 
 ## Changes after release 1.0
 
@@ -98,7 +98,7 @@ Figures in this section name their runs (`runs/eco-l.rst`, `runs/full-d.rst`, `r
 - Run eco-k (`da069aa`, hb-1's routed database, `runs/eco-k.rst`): extracted before any change, hb-1's route timed at -61.4 ps at SS (TNS -3.5 ns) with hold -17.7 ps at SS and -5.0 ps at FF, against comb-1's -73.7, -27.5 and -15.0 ps. The ECO stage's route along the kept guides converged without a marker in eight passes (41 minutes), with 1,512 hold cells in the ingress window. Its port-register balance did not settle (66.4 ps from the mean at SS before it, 100.3 ps after six passes) and left 672 hold endpoints down to -132.7 ps, whose hold cells took setup to -100.8 ps at SS once routed (the numbering's `queue_empty` into its output records, through two HB4xp67 of this stage); hold ended at +5.0 ps at SS and -4.7 ps at FF. The full sign-off run was stopped by the kernel for memory beside the detailed route of run full-d; the layout checks, run alone (`signoff run --only routing,drc,lvs,antenna`), passed LVS 7 of 7 and DRC 3 of 3, and routing failed only on its pending row, which had nothing left under it.
 - ECO port-register balance off by default (`641b2aa`), from eco-k; `ECO_PORT_BALANCE=1` runs it.
 - ECO clock and slew repairs (`7579052`, `ac9a4c6`), run eco-l (`runs/eco-l.rst`): after its first extraction the ECO stage swaps the leaf buffer of each port register more than 40 ps late at SS, and the buffer above it, to SLVT (same outline, nothing moves), hangs every register clock pin over 55 ps at SS on a BUFx4 beside it, and moves the loads over 288 ps of each data net onto a buffer at their centroid (`ECO_PORT_SPEED`, `ECO_SINK_SLEW`, `ECO_LOAD_SPLIT`, each on by default). On full-d's routed database the port registers went from 58.3 to 41.4 ps from the mean at SS (three clock buffers swapped), 14 clock pins got buffers, and 58 nets were split. Once routed and signed off, the clock check's items all passed and slew passed at TT and FF, while setup at SS went to -87.9 ps and hold at FF to -10.4 ps (above). `94d6ffa` had turned the load split off, since 13 of the 24 pins left over at SS are its buffers' inputs; `ac9a4c6` turned it on again once the sign-off run showed no miss left at TT and FF.
-- Integration notes (`bf9563e`, `3a3b101`): the figures of `doc/integration.rst` come from run full-e's views, sign-off run and `make compare_views`, and `scripts/integration_tables.py` prints its tables of insertion delay, abstract against block, scan chains and power from a build folder and a sign-off folder.
+- Integration notes (`bf9563e`, `3a3b101`): the figures of `doc/integration.rst` come from run full-f's views, sign-off run and `make compare_views`, and `scripts/integration_tables.py` prints its tables of insertion delay, abstract against block, scan chains and power from a build folder and a sign-off folder.
 - AHB slave (`6df434e`): with both domains in reset, an edge at which `ahb_hready` is high ends the slave's open data phase, unless an address phase was accepted at that edge or the one before. A master that parks IDLE transfers on the slave gets a zero-wait OKAY after a reset of both domains, and in test mode `ahb_hreadyout` follows `fab_rst_n` (Interface specification, Resets). The bench's reset_both run powers up with the master parked and resets both domains ten more times with it parked, four times in test mode (`3aaafe9`); with the slave of `78ef2d9` it fails with 26 errors. The four-state check parks the master too and checks the slave's flag and state directly (`512f572`), with a bad input whose flag never clears.
 - AHB slave (`75f52f4`): the data-phase flag follows AHB-Lite. At every `fab_clk` edge at which `ahb_hready` is high, in reset as out of it, it takes the address phase accepted there, and otherwise it holds until the slave's own HREADYOUT ends the phase; the hold-off flop of `6df434e` is gone. The testbench gives `ahb_hready` from a data-phase multiplexor register, so HREADY is the slave's HREADYOUT in its data phases, in reset too (`70c0961`). Its reset_both run powers up from the unknown start in test mode with the master parked before the falls, and parks the master from before the falls and from the first fabric edge in both resets, in both modes; with the slave of `6df434e` and Verilator's random initial values it failed at 17 of 60 seeds, and the mended slave passed all 60. The four-state check powers up four times from an all-X start (both modes, both parking starts) and fails on the slave of `6df434e`.
 - Sign-off limits and pending list (`6df434e`): `signoff/rtc_collector.limits.toml` is the locked limits file, whose cell ceiling is 310,000 (the planned size corrected at trial synthesis). The pending rows name single items (`setup/func/SS`, `hold/*/FF`, `slew/*/SS`), so that a miss of any other item fails the run.
