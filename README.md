@@ -14,7 +14,7 @@ The design is **not signed off**: full-c's sign-off run ends `SIGNOFF OPEN rtc_c
 
 ## Latest sign-off: run full-f
 
-Run full-f is `make views THREADS=8` from an empty `build/` in a new checkout of `75f52f4`, the first layout of the current RTL, whose AHB slave tracks its data phase as AHB-Lite defines it (`runs/full-f.rst`). It ran from 01:47 to 06:45 UTC (31.7 GB peak, the ECO stage). Its sign-off run, `signoff run signoff/rtc_collector.toml -j 6 --record --out build/signoff/full` as `make signoff` runs it, started from the same build at 06:34 UTC, while the last view sessions ran, with the checkout moved to `52afa8a`, which changes only the testbench, the four-state check, its bad inputs, documents and the pending rows; every stage is stamped with the content of its inputs and none ran again. `make final_checks` ran beside it.
+Run full-f is `make views THREADS=8` from an empty `build/` in a new checkout of `75f52f4`, the first layout of the current RTL, whose AHB slave tracks its data phase as AHB-Lite defines it (`runs/full-f.rst`). It ran from 01:47 to 06:45 UTC (31.7 GB peak, the ECO stage). Its sign-off run, `signoff run signoff/rtc_collector.toml -j 6 --record --out build/signoff/full` as `make signoff` runs it, started from the same build at 06:34 UTC, while the last view sessions ran, with the checkout moved to `52afa8a`, which changes only the testbench, the four-state check, its bad inputs, documents and the pending rows; every stage is stamped with the content of its inputs and none ran again. `make final_checks` ran beside it. Every repair of the ECO stage ran in full-f's flow and did some work, except the second load split after the hold repair, which found no net over its threshold, so no ECO script or patch became unneeded.
 
 The sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 24 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. The clocks check failed on the port registers of `core_clk`: 5 of 788 lie 58.0, 58.0 and 58.7 ps from the mean at SS, TT and FF, over the 47.15 ps window, which no pending row named. Slack ended OPEN under its rows (setup -52.1 ps at SS on 93 endpoints, hold -6.4 ps at SS on 3 endpoints in both modes), and so did electrical (3 slew misses at SS, none at TT and FF). Routing, DRC, LVS, IR (1.91%), power (197.7 mW), gatesim 24 of 24, rtl, equiv, crossings, bench, coverage and mutants passed. The lock check was not applicable in that checkout, which lies outside the project's usual parent folder; `signoff lock` in the project's checkout passed. `make final_checks` passed. The design is **not signed off**.
 
