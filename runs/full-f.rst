@@ -189,4 +189,22 @@ check 24 of 24 on the final database, the shift through all 16 chains on the fin
 After the run, ``signoff/pending`` took a row for the port registers of ``core_clk`` with
 these figures (``af1dc7b``), and the setup and slew rows took the sign-off run's figures.
 With that row, ``signoff run --only clocks,slack,electrical -j 3 --out build/signoff/rows``
-on the same layout, from 07:23 UTC, ended slack and electrical OPEN again.
+on the same layout, from 07:23 to 08:21 UTC, gave::
+
+  OPEN  electrical   11 of 13 items passed, 894 s
+  OPEN  slack        33 of 36 items passed, 897 s
+  OPEN  clocks       13 of 16 items passed, 3430 s
+  SIGNOFF PARTIAL rtc_collector (not signed off): 0 passed; open: slack, clocks, electrical; ...
+
+so the pending list covers exactly what full-f misses.
+
+What is left
+------------
+
+The port registers of ``core_clk`` (5 of 788 at 58.0 to 58.7 ps from the mean), hold at SS
+(-6.4 ps on three endpoints at bank 8's SRAM read registers), setup at SS (-52.1 ps, the
+bank slices' port 0 write valid and ``tex_ready`` into clock-gate enables) and slew at SS (3
+pins). Each is a result of the ECO stage's single round on this layout: its SLVT swap left
+the five port registers over the window, and its route took back the hold margin that its
+repair had made on estimated wires. A second ECO round, with the port-register balance on,
+was not run. The SRAM clock lead at FF is under 60 ps at one SRAM (49.1 ps).

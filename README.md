@@ -18,7 +18,7 @@ Run full-f is `make views THREADS=8` from an empty `build/` in a new checkout of
 
 The sign-off run ended `SIGNOFF FAIL rtc_collector (not signed off): 24 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. The clocks check failed on the port registers of `core_clk`: 5 of 788 lie 58.0, 58.0 and 58.7 ps from the mean at SS, TT and FF, over the 47.15 ps window, which no pending row named. Slack ended OPEN under its rows (setup -52.1 ps at SS on 93 endpoints, hold -6.4 ps at SS on 3 endpoints in both modes), and so did electrical (3 slew misses at SS, none at TT and FF). Routing, DRC, LVS, IR (1.91%), power (197.7 mW), gatesim 24 of 24, rtl, equiv, crossings, bench, coverage and mutants passed. The lock check was not applicable in that checkout, which lies outside the project's usual parent folder; `signoff lock` in the project's checkout passed. `make final_checks` passed. The design is **not signed off**.
 
-After the run the pending list took a row for the port registers of `core_clk` with full-f's figures (`af1dc7b`). The clocks, slack and electrical checks were run again with it on the same layout (`signoff run --only clocks,slack,electrical -j 3 --out build/signoff/rows`, from 07:23 UTC); slack and electrical ended OPEN again.
+After the run the pending list took a row for the port registers of `core_clk` with full-f's figures (`af1dc7b`). The clocks, slack and electrical checks were run again with it on the same layout (`signoff run --only clocks,slack,electrical -j 3 --out build/signoff/rows`, 07:23 to 08:21 UTC), and all three ended OPEN: `OPEN  clocks  13 of 16 items passed` (the port registers of `core_clk` at SS, TT and FF, under the new row), `OPEN  slack  33 of 36 items passed` and `OPEN  electrical  11 of 13 items passed`. Every other check of full-f's sign-off run had passed, so the pending list now covers exactly what full-f misses.
 
 ## Earlier sign-offs: run full-e
 
