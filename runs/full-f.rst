@@ -204,7 +204,7 @@ What is left
 The port registers of ``core_clk`` (5 of 788 at 58.0 to 58.7 ps from the mean), hold at SS
 (-6.4 ps on three endpoints at bank 8's SRAM read registers), setup at SS (-52.1 ps, the
 bank slices' port 0 write valid and ``tex_ready`` into clock-gate enables) and slew at SS (3
-pins). Each is a result of the ECO stage's single round on this layout: its SLVT swap left
-the five port registers over the window, and its route took back the hold margin that its
-repair had made on estimated wires. A second ECO round, with the port-register balance on,
+pins). The port-register and hold misses are left by the ECO stage's single round on this
+layout: its SLVT swap left the five port registers over the window, and its route took back
+the hold margin that its repair had made on estimated wires. A second ECO round, with the port-register balance on,
 was not run. The SRAM clock lead at FF is under 60 ps at one SRAM (49.1 ps).
