@@ -106,8 +106,11 @@ under "Changes after release 1.0". Run full-d built them all from an empty ``bui
 at -87.9 ps at SS, hold at -10.4 ps at FF and 24 slew misses at SS (``runs/eco-l.rst``).
 Run full-e built the RTL with the AHB slave's repair (below) from an empty ``build/`` at
 ``6df434e`` and met every clock item, hold in both modes, routing, DRC and LVS, with setup
-at -40.7 ps at SS and slew misses at SS, TT and FF (``runs/full-e.rst``). None of these runs
-is a release.
+at -40.7 ps at SS and slew misses at SS, TT and FF (``runs/full-e.rst``). Run full-f built
+the RTL of ``75f52f4`` from an empty ``build/`` and met routing, DRC, LVS and hold at TT and
+FF, with setup at -52.1 ps and hold at -6.4 ps at SS, 3 slew misses at SS and five port
+registers of ``core_clk`` outside their window (``runs/full-f.rst``). None of these runs is
+a release.
 
 Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both
 domains, power-up included, although no access asked for it. A master that parks IDLE
