@@ -23,6 +23,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
 progress "routed database read"
 
 # Rename nets that share a name with an instance
@@ -266,7 +267,7 @@ proc legalize_changes {} {
 
 # Remove buffers and inverters whose output net has no load left
 # A late group that was a leaf net's only loads leaves the leaf buffer driving nothing,
-# and the router then stops on its output pin (DRT-0222, in run eco-e).
+# and the router then stops on its output pin (DRT-0222).
 proc remove_unloaded_buffers {} {
   set block [ord::get_db_block]
   set removed {}
@@ -478,6 +479,84 @@ proc split_slow_loads {label} {
   return $index
 }
 
+# Delay the clock of each clock gate whose enable misses setup by more than the set figure,
+# where no port register lies below the gate and every register below it launches with
+# the set room, and return how many gates were delayed
+# Every gate is judged on the timing before the first buffer goes in, since each insertion
+# makes the next slack query time the whole design again.
+proc delay_late_gates {round} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach pin [port_register_pins] {
+    dict set ports [get_full_name [$pin instance]] 1
+  }
+  set chosen {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {![string is double -strict $slack] || $slack >= $::eco_gate_delay_slack} {
+      continue
+    }
+
+    # Walk the tree below the gate for the least launch slack of its registers
+    set room 1e30
+    set registers 0
+    set port_below 0
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^BUF} [[$load getMaster] getName]]} {
+          lappend queue [[$load findITerm Y] getNet]
+          continue
+        }
+        incr registers
+        if {[dict exists $ports [$load getName]]} {
+          set port_below 1
+        }
+        foreach output [$load getITerms] {
+          if {![$output isOutputSignal]} {
+            continue
+          }
+          set launch [get_property [get_pins [$load getName]/[[$output getMTerm] getName]] slack_max]
+          if {[string is double -strict $launch]} {
+            set room [expr {min($room, $launch)}]
+          }
+        }
+      }
+    }
+    if {$port_below || $registers == 0 || $room < $::eco_gate_delay_room} {
+      puts [format "eco clock gates: %s enable at %.1f ps left as it is (%d registers, %s)" [$inst getName] $slack \
+        $registers [expr {$port_below ? "port registers below" : [format "launch room %.1f ps" $room]}]]
+      continue
+    }
+    lappend chosen [list $inst $slack $registers $room]
+  }
+
+  # Put a buffer on the clock pin of each chosen gate
+  set index 0
+  foreach item $chosen {
+    lassign $item inst slack registers room
+    insert_buffer -buffer_cell $::eco_gate_delay_buffer -load_pins [get_pins [$inst getName]/CLK] \
+      -buffer_name eco${round}_gate_delay_buffer_$index -net_name eco${round}_gate_delay_$index
+    puts [format "eco clock gates: %s enable at %.1f ps, clock delayed (%d registers, launch room %.1f ps)" \
+      [$inst getName] $slack $registers $room]
+    incr index
+  }
+  puts "eco clock gates: $index gates delayed"
+  return $index
+}
+
 # Destroy the wires of every signal net and return how many were destroyed
 proc destroy_signal_wires {} {
   set destroyed 0
@@ -538,17 +617,28 @@ for {set round 1} {1} {incr round} {
     break
   }
 
+  # Switch to the later rounds' route and hold margin
+  if {$round > 1} {
+    set eco_route $eco_later_route
+    set eco_full_reroute [expr {$eco_route eq "full"}]
+    set eco_hold_margin $eco_later_hold_margin
+  }
+
   # Open the incremental global route before any change, when the changed nets are routed
   # globally on their own: a net made before it opens gets no global route, and the router
-  # leaves it unrouted (eco-g: 24 nets of the port-register balance).
+  # leaves it unrouted.
   if {!$eco_full_reroute} {
     global_route -start_incremental
   }
 
   # Balance the port registers again on the extracted clock wires
-  # The tree stage balances them on placement estimates: full-b's were 50 ps from the mean
-  # at the tree and 70 ps once extracted, full-c's 37.6 and 99 ps.
-  if {$eco_port_balance} {
+  # The tree stage balances them on placement estimates, which extraction moves by tens of ps.
+  # Only a later round balances them: load_mode estimates the changed nets one by one, and
+  # estimate_parasitic_net stops with a segmentation fault until a repair command has set
+  # up the estimator in the session, as the first round's repair_design does.
+  if {$round > 1 && $eco_port_balance} {
+    set port_register_window $eco_port_balance_window
+    set port_register_passes $eco_port_balance_passes
     remove_fillers
     set port_balance_prefix eco${round}_port
     set port_balance_timing {load_mode func}
@@ -560,9 +650,9 @@ for {set round 1} {1} {incr round} {
     progress "round $round: port registers balanced"
   }
   # In full-reroute mode the global routes are made again from scratch after the repairs,
-  # so no incremental route is kept open while the resizer changes nets: in full-c the
-  # open incremental route stopped the setup repair at once with GRT-0703 (no segment
-  # connects to the pin position).
+  # so no incremental route is kept open while the resizer changes nets. An open
+  # incremental route can stop the setup repair with GRT-0703 (no segment connects to the
+  # pin position).
 
   # Bring the late port registers earlier by the Vt of their clock buffers, and hang clock
   # pins over the sink slew on buffers of their own, on the extracted clock wires
@@ -572,6 +662,11 @@ for {set round 1} {1} {incr round} {
   }
   if {$eco_sink_slew} {
     repair_clock_sink_slew $round
+  }
+
+  # Delay the clocks of gates whose enables miss setup
+  if {$round > 1 && $eco_gate_delay} {
+    delay_late_gates $round
   }
 
   # Repair slew and capacitance in LVT, with scan_en's tree included (functional mode is loaded)
@@ -593,8 +688,7 @@ for {set round 1} {1} {incr round} {
   # has changed it repairs setup without new buffers, to stay clear of RSZ-0074. With the
   # incremental global route open it removes no buffer either: its first move takes a
   # buffer out and merges the two nets' global routes, and the routes read back from the
-  # routed database do not always meet at the buffer's pin (GRT-0703, which stopped the
-  # setup repair at once in full-c and in eco-g).
+  # routed database do not always meet at the buffer's pin (GRT-0703).
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
   set buffering [expr {[design_is_routed] ? "-skip_buffering" : ""}]
@@ -624,12 +718,25 @@ for {set round 1} {1} {incr round} {
   puts "eco timing: round $round, after repair, changed nets estimated"
   report_mode shift
   load_mode func
+  # In a later round this repair_design can stop with ORD-2018 (a pin reference that is no
+  # longer a pin) after the port balance and the gate delays. The repair and the split are
+  # then left out, the timing is loaded afresh, and the next extraction shows what is left.
   if {$eco_load_split} {
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    repair_design_free_test -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    set_dont_use $dont_use_cells
-    split_slow_loads r${round}b
+    if {[catch {repair_design_free_test -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin} message]} {
+      if {$round == 1 || ![string match *ORD-2018* $message]} {
+        stop_flow "repair_design after the hold repair failed ($message)"
+      }
+      puts "FLOW WARNING: repair_design after the hold repair stopped on ORD-2018; slew and the load split are left to the next extraction"
+      set ports [get_ports {scan_en test_mode}]
+      set_case_analysis 0 $ports
+      unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+      set_dont_use $dont_use_cells
+    } else {
+      unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+      set_dont_use $dont_use_cells
+      split_slow_loads r${round}b
+    }
     load_mode func
     progress "round $round: slow loads after the hold repair split"
   }
@@ -687,12 +794,10 @@ for {set round 1} {1} {incr round} {
   # Route the changes
   puts [format "eco route: %d threads, at most %d passes, %.1f GB free" $::env(THREADS) $route_iterations $free]
   # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO
-  # did not touch, where a moved neighbour now covers the old access: in full-b's ECO and
-  # again in its test run, on the same pin, 35 minutes into the route. With
-  # eco_full_reroute every signal wire was destroyed above and the whole block is routed
-  # from new global routes, as the global and detailed-route stages do, which never met it.
-  # Otherwise the changed nets are routed, and on a DRT-1231 the wire of that pin's net is
-  # destroyed and the route run again, up to eco_access_retries times.
+  # did not touch, where a moved neighbour now covers the old access. When only the
+  # changed nets are routed, the wire of that pin's net is destroyed and the route run
+  # again, up to eco_access_retries times. The other modes destroy every signal wire
+  # above, as the global and detailed-route stages start, which never met it.
   for {set attempt 0} {1} {incr attempt} {
     file delete $report_dir/eco_route_drc.rpt
     set failed [catch {tee -variable route_log "detailed_route -droute_end_iter $route_iterations \
