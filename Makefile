@@ -62,7 +62,7 @@ define run_stage
 	@rm -f $@
 	@echo "== $(1): $(notdir $@)"
 	@/usr/bin/time -f "$(1): %e s, %M kB peak" -o $(LOGS)/$(1).time \
-	  $(OPENROAD) -no_splash -exit $(FLOW_LIB)/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log \
+	  $(OPENROAD) -no_splash -exit $(FLOW_LIB)/$(or $(2),$(1)).tcl 2>&1 | tee $(LOGS)/$(1).log \
 	  | { grep -E --line-buffered '^(FLOW|Error|\[ERROR|[a-z_ ]+: )' || true; }
 	@cat $(LOGS)/$(1).time
 endef
@@ -145,7 +145,7 @@ scan_shift: $(BUILD)/reports/scan_chains.txt
 cts: $(BUILD)/3_cts.odb
 groute: $(BUILD)/4_groute.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/6_eco.odb
+eco: $(BUILD)/6_1_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -179,10 +179,19 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sha
 $(BUILD)/6_eco.sha: $(BUILD)/5_route.odb $(SDC) $(SHIFT_SDC) constraints/$(DESIGN).common.sdc $(COMMON) \
   $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_extract.tcl $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/eco.tcl FORCE
 	$(stamp)
+$(BUILD)/6_eco.odb: export ECO_PASS := first
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.sha
 	$(call run_stage,eco)
 
-$(BUILD)/final.sha: $(BUILD)/6_eco.odb $(COMMON) $(FLOW_LIB)/finish.tcl FORCE
+# Run the ECO stage's later rounds in a session of their own on its first round's database
+$(BUILD)/6_1_eco.sha: $(BUILD)/6_eco.odb $(SDC) $(SHIFT_SDC) constraints/$(DESIGN).common.sdc $(COMMON) \
+  $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_extract.tcl $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/eco.tcl FORCE
+	$(stamp)
+$(BUILD)/6_1_eco.odb: export ECO_PASS := later
+$(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.sha
+	$(call run_stage,eco_later,eco)
+
+$(BUILD)/final.sha: $(BUILD)/6_1_eco.odb $(COMMON) $(FLOW_LIB)/finish.tcl FORCE
 	$(stamp)
 $(BUILD)/final.odb: $(BUILD)/final.sha
 	$(call run_stage,finish)

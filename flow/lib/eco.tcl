@@ -6,15 +6,37 @@ source $::env(DESIGN_DIR)/clock.tcl
 source $::env(DESIGN_DIR)/eco.tcl
 
 set extract_script [file join [file dirname [info script]] eco_extract.tcl]
-set eco_odb $build_dir/6_eco.odb
-set spef_file $build_dir/6_eco.spef
+
+# Pass
+# The first pass runs the first round on the routed database. The later pass runs the
+# later rounds on the first pass's database, in a session of its own: in the session that
+# had run the first round, the second round's repair_design stopped at once with ORD-2018
+# (a pin reference that is no longer a pin).
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "first"}]
+if {$eco_pass eq "first"} {
+  set source_odb $build_dir/5_route.odb
+  set eco_odb $build_dir/6_eco.odb
+  set spef_file $build_dir/6_eco.spef
+  set first_round 1
+  set last_round 1
+  set report_prefix eco
+} elseif {$eco_pass eq "later"} {
+  set source_odb $build_dir/6_eco.odb
+  set eco_odb $build_dir/6_1_eco.odb
+  set spef_file $build_dir/6_1_eco.spef
+  set first_round 2
+  set last_round $eco_rounds
+  set report_prefix eco_later
+} else {
+  stop_flow "ECO_PASS must be first or later, not $eco_pass"
+}
 set func_sdc $sdc_file
 set shift_sdc [file join [file dirname $sdc_file] $design.shift.sdc]
 set ::clock_tree_built 1
 
-read_db $build_dir/5_route.odb
+read_db $source_odb
 if {![grt::have_routes]} {
-  stop_flow "5_route.odb holds no global routes"
+  stop_flow "[file tail $source_odb] holds no global routes"
 }
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
@@ -260,7 +282,7 @@ proc legalize_changes {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  if {[catch {check_placement -verbose -report_file_name $::report_dir/eco_legality.rpt} message]} {
+  if {[catch {check_placement -verbose -report_file_name $::report_dir/${::report_prefix}_legality.rpt} message]} {
     stop_flow "placement is not legal after the ECO ($message)"
   }
 }
@@ -595,7 +617,7 @@ set total_resized 0
 set total_swapped 0
 set rounds_done 0
 
-for {set round 1} {1} {incr round} {
+for {set round $first_round} {1} {incr round} {
   progress "round $round: extracting"
   extract_routed
   progress "round $round: extracted"
@@ -613,7 +635,7 @@ for {set round 1} {1} {incr round} {
     puts "eco: nothing left to fix"
     break
   }
-  if {$round > $eco_rounds} {
+  if {$round > $last_round} {
     break
   }
 
@@ -631,11 +653,19 @@ for {set round 1} {1} {incr round} {
     global_route -start_incremental
   }
 
-  # Balance the port registers again on the extracted clock wires
+  # Repair slew and capacitance on the extracted wires first in the later pass
+  # This sets up the estimator. load_mode estimates the changed nets one by one, and
+  # estimate_parasitic_net stops with a segmentation fault until a repair command has run
+  # in the session.
+  if {$eco_pass eq "later" && $round == $first_round} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    repair_design_free_test -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $dont_use_cells
+  }
+
+  # Balance the port registers again on the extracted clock wires, in later rounds
   # The tree stage balances them on placement estimates, which extraction moves by tens of ps.
-  # Only a later round balances them: load_mode estimates the changed nets one by one, and
-  # estimate_parasitic_net stops with a segmentation fault until a repair command has set
-  # up the estimator in the session, as the first round's repair_design does.
   if {$round > 1 && $eco_port_balance} {
     set port_register_window $eco_port_balance_window
     set port_register_passes $eco_port_balance_passes
@@ -799,9 +829,9 @@ for {set round 1} {1} {incr round} {
   # again, up to eco_access_retries times. The other modes destroy every signal wire
   # above, as the global and detailed-route stages start, which never met it.
   for {set attempt 0} {1} {incr attempt} {
-    file delete $report_dir/eco_route_drc.rpt
+    file delete $report_dir/${report_prefix}_route_drc.rpt
     set failed [catch {tee -variable route_log "detailed_route -droute_end_iter $route_iterations \
-      -or_seed $route_seed -verbose 1 -output_drc $report_dir/eco_route_drc.rpt"} message]
+      -or_seed $route_seed -verbose 1 -output_drc $report_dir/${report_prefix}_route_drc.rpt"} message]
     if {!$failed} {
       break
     }
@@ -831,15 +861,15 @@ for {set round 1} {1} {incr round} {
   progress "round $round: detailed route done"
 
   # Count the router's markers
-  if {![file exists $report_dir/eco_route_drc.rpt]} {
+  if {![file exists $report_dir/${report_prefix}_route_drc.rpt]} {
     stop_flow "the router wrote no marker report"
   }
-  set file [open $report_dir/eco_route_drc.rpt]
+  set file [open $report_dir/${report_prefix}_route_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
   puts "eco route markers: $markers"
   if {$markers > 0} {
-    puts "FLOW WARNING: the ECO route ended with $markers markers; see eco_route_drc.rpt"
+    puts "FLOW WARNING: the ECO route ended with $markers markers; see ${report_prefix}_route_drc.rpt"
   }
 
   # Stop on an unrouted net
@@ -869,9 +899,9 @@ for {set round 1} {1} {incr round} {
 
 # Report the worst paths of the functional mode
 foreach corner {ss ff} {
-  tee -quiet -file $report_dir/eco_setup_$corner.rpt "report_checks -scenes $corner -path_delay max \
+  tee -quiet -file $report_dir/${report_prefix}_setup_$corner.rpt "report_checks -scenes $corner -path_delay max \
     -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1"
-  tee -quiet -file $report_dir/eco_hold_$corner.rpt "report_checks -scenes $corner -path_delay min \
+  tee -quiet -file $report_dir/${report_prefix}_hold_$corner.rpt "report_checks -scenes $corner -path_delay min \
     -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1"
 }
 puts "eco: $rounds_done rounds routed, $total_added cells added, $total_resized resized, $total_swapped swapped to another Vt"

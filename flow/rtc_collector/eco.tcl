@@ -2,8 +2,10 @@
 
 # Rounds
 # Each round extracts the routed database, repairs both modes and routes the changes. A
-# round that finds nothing to fix ends the stage early, and the extraction after the last
-# round gives the figures that are reported. ECO_ROUNDS sets another count.
+# round that finds nothing to fix ends its pass early, and the extraction after the last
+# round gives the figures that are reported. The first round runs in a pass of its own
+# (6_eco.odb), and the later rounds in a second pass (6_1_eco.odb). ECO_ROUNDS sets the
+# count of all rounds.
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 
 # Margins
