@@ -9,25 +9,21 @@ specification gives what the block does at its ports and registers. These notes 
 you need to place, connect and time it.
 
 Release 1.0 is run full-c (commit ``3b2fe76``). These notes describe the views of the later
-run full-f, which ran ``make views`` from an empty ``build/`` at commit ``75f52f4``, and then
-the sign-off run on the same build with the checkout at ``52afa8a``, which changes only the
-testbench, the checks, documents and the pending rows, so no stage ran again. ``make views``
-built the views from the final database after the ECO stage and fill. That layout did
-**not** sign off. Its sign-off run ended FAIL on the port registers of ``core_clk`` (5 of 788
-up to 58.7 ps from the mean, against 47.15 ps), with setup at -52.1 ps and hold at -6.4 ps at
-SS, and slew over the limit at 3 pins at SS. Its timing figures are therefore those of a
-block that still misses these limits. Every figure below names the
-run that made it. Run views-a is the placed database of an earlier netlist with fill added,
-on which the view scripts were first tried, and run route-c is the routed database of run
-full-b without its ECO stage. The tables of insertion delay, abstract against block, scan
-chains and power are printed by ``scripts/integration_tables.py`` from the build folder and
-the sign-off output of run full-f.
+run full-g, made by the flow at commit ``cb7b911``. Its build held run full-f's stages up to
+the detailed route, whose inputs are unchanged since ``75f52f4``, and the ECO stage's first
+pass is full-f's database. ``make views`` ran the ECO stage's second pass, fill and every
+view, and the sign-off run followed on the same build. That layout does **not** sign off:
+setup at SS misses by 34.9 ps on 88 endpoints, while hold, the port registers, slew and every
+other check pass. Every figure below names the run that made it. Run views-a is the placed
+database of an earlier netlist with fill added, on which the view scripts were first tried,
+and run route-c is the routed database of run full-b without its ECO stage. The tables of
+insertion delay, abstract against block, scan chains and power are printed by
+``scripts/integration_tables.py`` from the build folder and the sign-off output of run
+full-g.
 
-Against the views of the previous run from an empty build, full-e (commit ``6df434e``), the
-latest insertion delay of ``core_clk`` is 5 to 14 ps longer at each corner and that of
-``fab_clk`` 7 to 10 ps shorter. The pins, the supply grid and the number of arcs are the
-same.
-
+Against the views of run full-f, the latest insertion delay of ``core_clk`` is 30 ps longer
+at SS, 18 ps at TT and 1 ps at FF, and the earliest is the same. ``fab_clk``, the pins, the
+supply grid, the number of arcs, the scan chains and the power are the same.
 
 Views
 -----
@@ -70,7 +66,7 @@ The timing abstract of each corner is written in a session that loads that corne
 because with several corners loaded every model takes the slow corner's clock-to-output. It
 is written from the functional constraints without ``set_driving_cell`` (the session sets
 ``timing_model_view``), because ``write_timing_model`` adds the driving cell to every arc.
-The session stops if a driver is still set. Run full-f wrote 852 pins and 1,162 arcs at
+The session stops if a driver is still set. Run full-g wrote 852 pins and 1,162 arcs at
 each corner.
 
 
@@ -82,7 +78,7 @@ edge, on M5 at the north and south edges and on M4 at the east and west edges. P
 block with its origin on the 48 nm grid of the M4 and M5 tracks in both directions, so that
 every pin lies on a track of the core. ``make check_abstract`` places it at (30.24, 30.24) um.
 
-.. list-table:: Pin sides, run full-f
+.. list-table:: Pin sides, run full-g
    :header-rows: 1
 
    * - edge
@@ -176,7 +172,7 @@ the core can route over the block on M8 between the straps and on M9 between the
      - 21.6
      - mesh and supply pins
 
-In run full-f the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
+In run full-g the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
 multiples of 21.6 um, and the VDD pins 29 straps at x = 7.76 um plus multiples of 21.6 um,
 each from y = 2.151 to 159.849 um. The block's M8 straps lie at y = 5.36 um (VSS) and
 7.76 um (VDD) plus multiples of 21.6 um.
@@ -201,25 +197,25 @@ and you must not add the insertion delay again with ``set_clock_latency``. The a
 gives the insertion delay as its ``min_clock_tree_path`` and ``max_clock_tree_path``, which
 you can use to balance the core's tree.
 
-.. list-table:: Insertion delay in the abstract, run full-f (ps)
+.. list-table:: Insertion delay in the abstract, run full-g (ps)
    :header-rows: 1
 
    * - corner
      - ``core_clk``
      - ``fab_clk``
    * - SS
-     - 522.1 to 825.9
+     - 522.2 to 855.8
      - 67.6 to 75.2
    * - TT
-     - 407.8 to 633.2
+     - 407.8 to 651.0
      - 53.5 to 59.9
    * - FF
-     - 340.7 to 532.0
+     - 340.8 to 532.7
      - 45.2 to 50.9
 
 The values are the ``cell_rise`` of the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin in ``rtc_collector_ss.lib``, ``_tt.lib`` and
-``_ff.lib`` of run full-f. They give the rising edge at the earliest and the latest register,
+``_ff.lib`` of run full-g. They give the rising edge at the earliest and the latest register,
 from a clock pin without a driver, on the final layout. The range includes the clock gates'
 own clock pins, which the tree reaches ahead of their registers.
 
@@ -358,7 +354,7 @@ mixes the two domains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ASAP
 flip-flops have only an inverted output, so a chain of odd length returns the complement of
 what entered it.
 
-.. list-table:: Scan chains, run full-f
+.. list-table:: Scan chains, run full-g
    :header-rows: 1
 
    * - chains
@@ -380,8 +376,8 @@ what entered it.
 
 The clock tree stage links the chains again in tree order and rewrites the chain list
 (``reports/scan_chains.txt``), which gives each chain's length, parity and end flip-flops.
-The table comes from that list in run full-f, which holds 31,540 scan flip-flops. The shift
-simulation on the final netlist of run full-f passed on all 16 chains.
+The table comes from that list in run full-g, which holds 31,540 scan flip-flops. The shift
+simulation on the final netlist of run full-g passed on all 16 chains.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and pulse
 ``core_clk`` and ``fab_clk`` together at 100 MHz. ``scan_en`` is also the test enable of
@@ -392,11 +388,11 @@ every clock gate, so the gated registers shift with the others. In functional mo
 Power and supply drop
 ---------------------
 
-The sign-off run of full-f took the power on the final netlist with its parasitics on the
+The sign-off run of full-g took the power on the final netlist with its parasitics on the
 testbench's ``workload`` run at the functional periods at TT, and the static drop
 of each rail with ideal supplies at the M9 pins.
 
-.. list-table:: Power and static drop, run full-f
+.. list-table:: Power and static drop, run full-g
    :header-rows: 1
 
    * - figure
@@ -431,10 +427,10 @@ the same corner in a one-instance wrapper, with the functional constraints of th
 each reference pin replaced by its clock arrival, so both sides see the same arrival times
 at the ports. It gives setup and hold at the inputs and clock-to-output at the outputs, in
 ps from the clock edge at the block's clock pin. The table comes from ``make compare_views``
-on the views of run full-f, with the exceptions that end at internal pins (the reset pins'
+on the views of run full-g, with the exceptions that end at internal pins (the reset pins'
 paths to their synchronizers) left out of the wrapper's constraints.
 
-.. list-table:: Abstract minus block over every timed port of a group, run full-f (ps)
+.. list-table:: Abstract minus block over every timed port of a group, run full-g (ps)
    :header-rows: 1
 
    * - group
@@ -445,12 +441,12 @@ paths to their synchronizers) left out of the wrapper's constraints.
      - FF setup or latest
      - FF hold or earliest
    * - ingress in
-     - -58.3 to -43.0
-     - -58.2 to -45.8
-     - -44.0 to -33.0
-     - -44.2 to -34.9
-     - -36.0 to -27.1
-     - -36.3 to -28.8
+     - -53.3 to -43.0
+     - -53.8 to -45.8
+     - -39.9 to -33.0
+     - -40.1 to -34.9
+     - -32.2 to -27.1
+     - -32.6 to -28.8
    * - completions in
      - -48.9 to -43.3
      - -50.9 to -45.9
@@ -466,11 +462,11 @@ paths to their synchronizers) left out of the wrapper's constraints.
      - -15.8 to -4.8
      - -7.7 to -4.5
    * - dispatch out
-     - +9.4 to +43.7
-     - +26.5 to +63.4
+     - +9.4 to +43.8
+     - +26.4 to +63.4
      - +6.6 to +30.1
      - +19.5 to +43.4
-     - +4.8 to +21.1
+     - +4.8 to +21.2
      - +15.4 to +31.9
    * - scatter-back out
      - -2.0 to +22.2
@@ -496,8 +492,8 @@ paths to their synchronizers) left out of the wrapper's constraints.
 
 At an input a negative difference means that the abstract asks for less than the block, so
 it is optimistic. At an output a positive difference means that the abstract's data leaves
-later than the block's. On the views of run full-f the abstract is optimistic at the core
-inputs by 43 to 58 ps at SS, 33 to 44 ps at TT and 27 to 36 ps at FF, 5 to 7% of the latest
+later than the block's. On the views of run full-g the abstract is optimistic at the core
+inputs by 43 to 54 ps at SS, 33 to 40 ps at TT and 27 to 33 ps at FF, 5 to 6% of the latest
 insertion delay of ``core_clk`` at each corner, because it carries no derate. Its earliest
 clock-to-output is later than the block's by 18 to 91 ps at SS, 15 to 63 ps at TT and 12 to
 47 ps at FF, because it has one arc per output, taken from the latest path. The largest
@@ -525,4 +521,4 @@ Limits of the views
   1.0 mW for each register file). The SRAM timing at SS and FF, the power and the supply drop
   rest on them and are estimates.
 - The view scripts were first tried on the unrouted stand-in of run views-a. Runs route-c,
-  full-c, full-d, full-e and full-f built every view, the SPEF among them, on the routed layout.
+  full-c, full-d, full-e, full-f and full-g built every view, the SPEF among them, on the routed layout.

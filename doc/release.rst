@@ -98,18 +98,10 @@ After release 1.0
 -----------------
 
 Later commits change the floorplan, synthesis, the tracker and bank-slice RTL, the shift
-constraints, the scan restitch, the clock-gate tree and the ECO stage, as the README lists
-under "Changes after release 1.0". Run full-d built them all from an empty ``build/`` at
-``fbc2bf4`` and met hold in both modes, routing, DRC and LVS, with setup at -43.5 ps at SS
-(``runs/full-d.rst``). Run eco-l took full-d's routed database through the ECO stage of
-``7579052`` and met the port-register window and clock-pin slew at every corner, with setup
-at -87.9 ps at SS, hold at -10.4 ps at FF and 24 slew misses at SS (``runs/eco-l.rst``).
-Run full-e built the RTL with the AHB slave's repair (below) from an empty ``build/`` at
-``6df434e`` and met every clock item, hold in both modes, routing, DRC and LVS, with setup
-at -40.7 ps at SS and slew misses at SS, TT and FF (``runs/full-e.rst``). Run full-f built
-the RTL of ``75f52f4`` from an empty ``build/`` and met routing, DRC, LVS and hold at TT and
-FF, with setup at -52.1 ps and hold at -6.4 ps at SS, 3 slew misses at SS and five port
-registers of ``core_clk`` outside their window (``runs/full-f.rst``). None of these runs is
+constraints, the scan restitch, the clock-gate tree, the AHB slave and the ECO stage, as
+the README lists under "Changes after release 1.0". The latest layout is run full-g
+(``runs/full-g.rst``), made by the flow at ``cb7b911``. It meets hold in both modes, the
+port-register window, slew, routing, DRC and LVS, with setup at -34.9 ps at SS. It is not
 a release.
 
 Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both

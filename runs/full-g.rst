@@ -112,8 +112,83 @@ Sign-off
 --------
 
 The sign-off run (``signoff run signoff/rtc_collector.toml -j 6 --record --out
-build/signoff/full``) started at 14:13 UTC on the same build, with the checkout at
+build/signoff/full``) ran from 14:13 to 15:29 UTC on the same build, with the checkout at
 ``e0445ad``, which changes only ``signoff/pending``: the rows for hold at SS, the port
-registers of ``core_clk`` and slew at SS are gone, and the setup row has the ECO stage's
-last figure. Its results follow in this record once it ends.
+registers of ``core_clk`` and slew at SS are gone, and the setup row has the ECO stage's last
+figure. ``make final_checks``, ``make pictures``, ``make compare_views`` and a clean-clone CI
+ran beside it. Its checkout is outside the project's usual parent folder, so the lock check
+had nothing to compare (N/A); ``signoff lock`` in the project's checkout passed::
 
+  PASS  electrical   13 of 13 items passed, 1694 s
+  OPEN  slack        35 of 36 items passed, 1711 s
+          fail setup/func/SS: -0.034927 ns (at least 0), g_bank[0].u_slice.wr0_valid$_SDFF_PP0_/QN to g_bank[1].u_slice.g_entry[3].u_gate.u_icg_part3/ENA; 88 of 65897 endpoints miss, by 1.14 ns in all [open: ...]
+  PASS  clocks       16 of 16 items passed, 3235 s
+  SIGNOFF OPEN rtc_collector (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+With no row for them, hold and the port registers passed at every corner in both modes
+(``hold/func/SS``: +11.1 ps, bank 4's SRAM into its ``r3_data[28]``; ``hold/func/FF``:
++3.7 ps; ``port_skew/func/SS/core_clk``: 35.2 ps, 0 of 788 over). The same two checks had
+failed on full-f's layout: clocks with no row (5 of 788 port registers over), and hold at
+-6.4 ps, under a row then. Every other check passed: design, bench 16 of 16, coverage 3 of 3
+(99.48% lines, 98.37% branches), mutants 2 of 2 (29 of 30, 19 of 20, the two listed
+survivors), gatesim 24 of 24, size, equiv 6 of 6, rtl 7 of 7, structure, crossings 7 of 7,
+placement, macros, grid, power (197.7 mW), IR (1.91%), DRC 3 of 3, LVS 7 of 7, routing 6 of
+6, corners, parasitics, sdc, constrained, exceptions and goals.
+
+.. list-table:: Sign-off figures, full-e, full-f and full-g
+   :header-rows: 1
+
+   * - figure
+     - full-e (``6df434e``)
+     - full-f (``75f52f4``)
+     - full-g (``cb7b911``)
+   * - setup at SS / TT / FF
+     - -40.7 / +66.3 / +126.0 ps
+     - -52.1 / +85.3 / +145.1 ps
+     - -34.9 / +86.7 / +145.1 ps
+   * - setup endpoints missed at SS, TNS
+     - 44, -0.75 ns
+     - 93, -1.35 ns
+     - 88, -1.14 ns
+   * - hold at SS / TT / FF, both modes
+     - +3.1 / +7.9 / +6.1 ps
+     - -6.4 / +9.6 / +1.3 ps
+     - +11.1 / +10.4 / +3.7 ps
+   * - port registers from the mean, SS / TT / FF
+     - 33.0 / 33.1 / 35.6 ps
+     - 58.0 / 58.0 / 58.7 ps (5 of 788 over)
+     - 35.2 / 32.3 / 30.7 ps
+   * - clock-pin slew at TT
+     - 47.1 ps
+     - 48.8 ps
+     - 48.3 ps
+   * - slew misses at SS / TT / FF
+     - 30 / 4 / 1
+     - 3 / 0 / 0
+     - 0 / 0 / 0
+   * - router markers, DRC, LVS
+     - 0, 3 of 3, 7 of 7
+     - 0, 3 of 3, 7 of 7
+     - 0, 3 of 3, 7 of 7
+   * - power at TT, IR drop
+     - 197.8 mW, 1.92%
+     - 197.7 mW, 1.91%
+     - 197.7 mW, 1.91%
+
+``make final_checks`` passed: SLVT 1.84% of 168,024 standard cells, the abstract check, the
+floorplan check 22 of 22 and the chain check 24 of 24 on the final database, the shift
+through all 16 chains on the final netlist (``SCAN SHIFT PASS: 16 chains``) and the
+four-state check (``XCHECK PASS``, 458 samples). The clean clone at ``e0445ad`` passed
+``.ci/run`` in 1,564 s (``ci: all checks passed``).
+
+What is left
+------------
+
+Setup at SS, -34.9 ps on 88 endpoints, the bank slices' port 0 write valid into other
+slices' entry clock-gate enables. The route of the changed nets took 14.5 ps of the second
+round's repair back, and the delayed gate of bank 1's entry 3 is still the worst endpoint.
+The SRAM clock lead at FF stays under 60 ps at one SRAM (49.1 ps, full-f's tree). The first
+pass was not run again at ``cb7b911``: its database is the first attempt's, made by the
+same round-1 code. ``repair_design`` after the second round's hold repair stops on ORD-2018
+and is left out, so the slew of the hold cells' nets rests on the extraction after the
+route, which found no miss.

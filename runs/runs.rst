@@ -850,3 +850,15 @@ placed, macros aside.
      - 25,899 final
      - 1.82% final
      - 49% placed, 51% final
+   * - full-g
+     - ``cb7b911``, sign-off at ``e0445ad`` (pending rows only); full-f's stages to the detailed route and its ECO first pass, then ``make views THREADS=8`` (the ECO stage's second pass, fill, views) and the sign-off run
+     - sign-off: SIGNOFF OPEN (slack: setup at SS only)
+     - full-f's first extraction -52.1; -20.4 on estimates after the second round's repairs; final -34.9
+     - -1.33; -0.21; -1.14
+     - final +11.1 SS, +10.4 TT, +3.7 FF in both modes
+     - 0
+     - 0 router markers; routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 157,115 synthesized, 153,914 placed, 168,024 final
+     - 25,905 final
+     - 1.84% final
+     - 49% placed, 51% final
