@@ -145,7 +145,7 @@ scan_shift: $(BUILD)/reports/scan_chains.txt
 cts: $(BUILD)/3_cts.odb
 groute: $(BUILD)/4_groute.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/6_1_eco.odb
+eco: $(BUILD)/6_2_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -177,7 +177,8 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sha
 
 # Repair the routed database in both modes and route the changes
 $(BUILD)/6_eco.sha: $(BUILD)/5_route.odb $(SDC) $(SHIFT_SDC) constraints/$(DESIGN).common.sdc $(COMMON) \
-  $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_extract.tcl $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/eco.tcl FORCE
+  $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_procs.tcl $(FLOW_LIB)/eco_extract.tcl $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/clock.tcl \
+  $(DESIGN_DIR)/eco.tcl FORCE
 	$(stamp)
 $(BUILD)/6_eco.odb: export ECO_PASS := first
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.sha
@@ -185,13 +186,22 @@ $(BUILD)/6_eco.odb: $(BUILD)/6_eco.sha
 
 # Run the ECO stage's later rounds in a session of their own on its first round's database
 $(BUILD)/6_1_eco.sha: $(BUILD)/6_eco.odb $(SDC) $(SHIFT_SDC) constraints/$(DESIGN).common.sdc $(COMMON) \
-  $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_extract.tcl $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/eco.tcl FORCE
+  $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_procs.tcl $(FLOW_LIB)/eco_extract.tcl $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/clock.tcl \
+  $(DESIGN_DIR)/eco.tcl FORCE
 	$(stamp)
 $(BUILD)/6_1_eco.odb: export ECO_PASS := later
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.sha
 	$(call run_stage,eco_later,eco)
 
-$(BUILD)/final.sha: $(BUILD)/6_1_eco.odb $(COMMON) $(FLOW_LIB)/finish.tcl FORCE
+# Repair the hold misses that the later pass's extraction shows, in a session of its own
+$(BUILD)/6_2_eco.sha: $(BUILD)/6_1_eco.odb $(SDC) $(SHIFT_SDC) constraints/$(DESIGN).common.sdc $(COMMON) \
+  $(FLOW_LIB)/eco_hold.tcl $(FLOW_LIB)/eco_procs.tcl $(FLOW_LIB)/eco_extract.tcl $(DESIGN_DIR)/route.tcl \
+  $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/eco_hold.tcl FORCE
+	$(stamp)
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.sha
+	$(call run_stage,eco_hold)
+
+$(BUILD)/final.sha: $(BUILD)/6_2_eco.odb $(COMMON) $(FLOW_LIB)/finish.tcl FORCE
 	$(stamp)
 $(BUILD)/final.odb: $(BUILD)/final.sha
 	$(call run_stage,finish)

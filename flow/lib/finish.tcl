@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $build_dir/6_1_eco.odb
+read_db $build_dir/6_2_eco.odb
 
 # Fill any gap left in the rows
 # Decap went in before routing. Only plain fillers, which carry nothing but the rails,
