@@ -21,6 +21,11 @@ insertion delay, abstract against block, scan chains and power are printed by
 ``scripts/integration_tables.py`` from the build folder and the sign-off output of run
 full-g.
 
+A clean checkout does not repeat run full-g's layout: synthesis can give another netlist in a
+checkout at another path, and from ``0e17859`` the ECO stage has a third pass, which repairs
+the hold misses that the extraction after its second pass shows. The figures below are run
+full-g's alone; no views of a layout made with the hold pass are described here.
+
 Against the views of run full-f, the latest insertion delay of ``core_clk`` is 30 ps longer
 at SS, 18 ps at TT and 1 ps at FF, and the earliest is the same. ``fab_clk``, the pins, the
 supply grid, the number of arcs, the scan chains and the power are the same.

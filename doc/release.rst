@@ -104,6 +104,10 @@ the README lists under "Changes after release 1.0". The latest layout is run ful
 port-register window, slew, routing, DRC and LVS, with setup at -34.9 ps at SS. It is not
 a release.
 
+A clean checkout of ``7cb51a8`` gave another layout, which missed functional hold at SS
+(-5.7 ps), TT and FF. From ``0e17859`` the ECO stage has a hold pass that repairs what the
+extraction after its second pass shows (``runs/full-h.rst``).
+
 Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both
 domains, power-up included, although no access asked for it. A master that parks IDLE
 transfers on the slave therefore gets ERROR for an IDLE, and in test mode

@@ -1,0 +1,111 @@
+Run full-h: a clean build with the ECO stage's hold pass
+=======================================================
+
+Why
+---
+
+``make signoff`` from a clean checkout of ``7cb51a8``, on two machines outside this
+project's runs, failed functional hold at SS, TT and FF, on items that ``signoff/pending``
+does not name::
+
+  hold/func/SS: -0.00569 ns, u_numbering.s2_pair[194]$_DFF_P_/QN to
+                u_numbering.g_entry[7].entry_pair[194]$_DFF_P_/D; 17 of 65894 endpoints
+  hold/func/TT: -0.002565 ns, u_numbering.s2_pair[195] to g_entry[5].entry_pair[195]; 9 endpoints
+  hold/func/FF: -0.001767 ns, the same path; 5 endpoints
+  slack: 3 more items fail
+
+That layout is not run full-g's. Run full-g's build held run full-f's stages, made in
+another checkout, and synthesis can give another netlist in a checkout at another path: this
+run's synthesis, in the project's checkout, gave 157,059 standard cells where full-f's gave
+157,115. The ECO stage's later pass repairs hold with a 5 ps margin on estimates of its own
+cells' wires and routes its changes; the extraction after that route is where such misses
+show, and the pass ended there.
+
+Fix
+---
+
+``0e17859`` adds a third pass to the ECO stage, the hold pass (``6_2_eco.odb``,
+``flow/lib/eco_hold.tcl``, settings in ``flow/rtc_collector/eco_hold.tcl``). It reads the
+later pass's database in a session of its own and extracts it. While the extraction shows a
+hold miss in either mode at SS or FF, a round repairs hold alone on the extracted wires with a
+10 ps margin, puts an HB1xp67 delay cell ahead of any endpoint that the repair leaves below
+zero where setup has 60 ps to spare, routes only the nets that it changed, and extracts
+again, at most two rounds. A database whose first extraction meets hold passes unchanged.
+The finishing stage reads ``6_2_eco.odb``. The passes' procedures moved unchanged into
+``flow/lib/eco_procs.tcl``; the first and later passes do what they did.
+
+Run
+---
+
+``make views THREADS=8`` from an empty ``build/`` (a link to a folder under /var/cache) in
+the project's checkout, at ``7cb51a8`` from 14:23 UTC through the detailed route; that make
+was stopped as the ECO stage began, and ``make views THREADS=8`` ran again at ``0e17859``
+from 17:46 UTC. The stages up to the detailed route have the same inputs at both commits, so
+their stamps matched and they did not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time, peak memory
+   * - synthesis
+     - 157,059 standard cells, 143,355 without buffers, 31,540 flip-flops, 128 clock gates
+     - 399 s, 6.5 GB
+   * - floorplan to placement
+     - 153,866 cells placed, 49% utilization, 0.7% SLVT; setup -11.7 ps at SS
+     - 1,859 s
+   * - clock tree
+     - after the tree -186.1 ps at SS, hold -113.4 ps; 2,561 functional hold buffers; 54
+       shift-mode hold buffers; after the recheck setup -26.4 ps at SS (TNS -0.27 ns), hold
+       +10.1 ps at SS and +8.2 ps at FF
+     - 2,688 s at 4 threads
+   * - global route
+     - before its repair -118.0 ps at SS, hold -58.4 ps; after it -27.2 ps (TNS -1.32 ns),
+       hold +9.5 ps at SS and +8.1 ps at FF; overflow 0; no antenna violation
+     - 2,764 s at 4 threads, 5.7 GB
+   * - detailed route
+     - 0 markers
+     - 3,756 s at 8 threads, 25.9 GB
+   * - ECO first pass, first extraction
+     - setup -43.2 ps at SS (TNS -0.85 ns), +155.3 ps at FF; hold -11.0 ps at SS and -5.2 ps
+       at FF in both modes; 15 slew misses; core_clk port registers 64.0 ps from the mean at
+       SS (58 over the window) and 51.1 ps at FF (11 over)
+     -
+   * - ECO first pass, repairs on estimates
+     - 16 clock buffers above 61 late port registers swapped to SLVT (42.0 ps from the mean
+       at SS, none over); setup -3.0 ps at SS; hold +10.1 ps; 375 cells added, 11 resized,
+       22 swapped to another Vt; 2,332 nets routed again globally
+     -
+   * - ECO first pass, route along the kept guides and extraction
+     - 0 markers; setup -39.2 ps at SS (TNS -0.32 ns), +156.8 ps at FF; hold +3.5 ps at SS
+       and -3.2 ps at FF (TNS -9.1 ps) in both modes; 4 slew misses; port registers 43.7 ps
+       (SS) and 45.9 ps (FF) from the mean, none over
+     - 5,934 s at 8 threads, 31.9 GB
+   * - ECO later pass
+     - one late group of port registers onto an earlier tap (43.7 to 39.1 ps from the mean
+       at SS), no clock-pin buffer, no clock gate delayed; setup -5.3 ps at SS on estimates,
+       hold +5.2 ps; ``repair_design`` after the hold repair stopped on ORD-2018 and was
+       caught, as in full-g; 221 cells added, 5 resized, 7 swapped to another Vt; 1,258 nets
+       routed again. Its route had not ended when this record was written
+     -
+   * - ECO hold pass
+     - not yet run when this record was written
+     -
+
+Trial of the hold pass
+----------------------
+
+Beside the later pass, the hold pass ran on a copy of the first pass's database (given it as
+``6_1_eco.odb`` in a folder of its own, 4 threads) and was stopped before its detailed
+route, to try its code on a database with a hold miss. Its extraction gave the figures of the
+first pass above (hold -3.2 ps at FF in both modes); ``repair_design``, the hold repair in
+both modes (66 cells added) and the delay-cell step (no endpoint left below zero) took hold
+to +10.1 ps at SS and +10.0 ps at FF on estimates, with setup unchanged (-39.2 ps at SS) and
+no slew or capacitance miss; legalization and the global route of its 253 changed nets
+followed. Its detailed route and second extraction did not run there.
+
+Sign-off
+--------
+
+No sign-off run of this layout had been made when this record was written.

@@ -8,9 +8,13 @@ The routed layout of run full-g (macros labelled, wiring drawn by its busiest la
 
 ## Status
 
-The design is **not signed off**. The sign-off run of run full-g ended `SIGNOFF OPEN rtc_collector (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. The one open item is setup at SS in functional mode, -34.9 ps on 88 of 65,897 endpoints (TNS -1.14 ns), under its row in `signoff/pending`. Hold in both modes at every corner, the port registers of both clocks, clock-pin slew, slew and capacitance, routing, DRC, LVS, IR drop, power, gatesim, rtl, equiv, crossings, bench, coverage and mutants passed. The lock check was not applicable in the run's checkout, which lies outside the project's usual parent folder; `signoff lock` in the project's checkout passed. `make final_checks` passed.
+The design is **not signed off**.
 
-Run full-g (`runs/full-g.rst`) is the layout of the current RTL and flow, at `cb7b911`. Its build folder held run full-f's stages up to the detailed route, whose inputs are unchanged since `75f52f4`, so they did not run again. The ECO stage's first pass is full-f's `6_eco.odb`: the run's first attempt, at `3e6e58e`, made that pass again and wrote a database identical byte for byte, and its code is unchanged at `cb7b911`, so the database was put in place instead of being made a third time. `make views THREADS=8` then ran the ECO stage's second pass, fill, GDS and the views. The sign-off run, `signoff run signoff/rtc_collector.toml -j 6 --record --out build/signoff/full` as `make signoff` runs it, followed on the same build with the checkout at `e0445ad`, which changes only `signoff/pending`, and then `make final_checks`.
+`make signoff` from a clean checkout of `7cb51a8`, on two machines outside this project's runs, failed functional hold at SS, TT and FF (-5.7 ps at SS on 17 endpoints, `u_numbering.s2_pair` into the numbering entries' `entry_pair` registers; -2.6 ps at TT, -1.8 ps at FF) and three more slack items, none of them on the pending list. That layout is not run full-g's: synthesis can give another netlist in a checkout at another path (below, under "Running"), and run full-g's build held run full-f's stages. The ECO stage's later pass repaired hold with a 5 ps margin on estimates of its own cells' wires, routed its changes, and ended on the extraction after that route without repairing hold again.
+
+From `0e17859` the ECO stage has a third pass, the hold pass (`6_2_eco.odb`, described under "Running"), which repairs hold on the extracted wires while either mode misses hold at SS or FF, and routes only what it changed. Run full-h (`runs/full-h.rst`), a clean build in this project's checkout (stages up to the detailed route made at `7cb51a8`, whose stage inputs are the same, and the ECO stage at `0e17859`), is the first to run it. Its layout is another than full-g's (157,059 standard cells synthesized against 157,115). Its first pass ended on setup -39.2 ps at SS and hold -3.2 ps at FF in both modes on the extracted wires, and a trial of the hold pass on that database took hold to +10.1 ps at SS and +10.0 ps at FF on estimates before its route; what the record gives for the later pass, the hold pass and the sign-off is all that has run. Until a sign-off run of a clean build passes hold, hold stays open (below).
+
+Run full-g (`runs/full-g.rst`) is the last layout with a sign-off run: `SIGNOFF OPEN rtc_collector (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, with setup at SS in functional mode (-34.9 ps on 88 of 65,897 endpoints, TNS -1.14 ns) the one open item, under its row in `signoff/pending`. It was made by the flow at `cb7b911`, before the hold pass, in a build folder that held run full-f's stages up to the detailed route and the first pass's database of an earlier attempt (`3e6e58e`), byte for byte full-f's; `make views THREADS=8` ran the second pass, fill, GDS and the views, and the sign-off run followed with the checkout at `e0445ad`. A clean checkout does not repeat that layout, so its figures below describe run full-g alone.
 
 Release 1.0 is commit `3b2fe76`, built and judged by run full-c with `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` (`runs/full-c.rst`, `doc/release.rst`). Its sign-off run ended `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. From `75f52f4` the slave's data-phase flag follows AHB-Lite in reset too, which mends it. `signoff run --release` has not been run, since items stay in `signoff/pending`.
 
@@ -48,15 +52,17 @@ The sign-off run is `make signoff`'s `signoff run signoff/rtc_collector.toml -j 
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/completion_protocol.rst`), the design review table (`doc/design_review.rst`), the Murphi models of the completion protocol, the RTL at `N_BINS` = 16 with its registered core reset copies, the testbench with its reference model, both mode SDCs, synthesis with every register named after the RTL, floorplan and power grid, scan insertion and relinking in tree order, placement with the synthesis buffers removed and a buffer at each port, the clock tree with gates at their registers, hold repair in both modes, the scan-enable tree repaired in every repair, global routing without overflow, detailed routing, the ECO stage's two rounds, fill, GDS and the hand-off views, with the integration notes (`doc/integration.rst`).
 
-Closed in run full-g: every sign-off check but setup at SS, among them hold at every corner in both modes, the port registers of both clocks, clock-pin slew, slew and capacitance, routing, DRC, LVS, IR drop and power; the placed setup trial target, the cell ceiling and the project's own checks on the final layout.
+Closed in run full-g, a layout that a clean checkout does not repeat: every sign-off check but setup at SS, among them hold at every corner in both modes, the port registers of both clocks, clock-pin slew, slew and capacitance, routing, DRC, LVS, IR drop and power; the placed setup trial target, the cell ceiling and the project's own checks on the final layout.
 
 Open:
 
 - Setup at SS: -34.9 ps on 88 endpoints (TNS -1.14 ns) in full-g, the best figure so far (full-e -40.7 ps, full-f -52.1 ps), with TT and FF met; in `signoff/pending`. The worst paths run from bank 0's port 0 write valid into the entry clock-gate enables of banks 0, 1, 3, 4 and 5, which are checked against the gate's own clock, one gate level ahead of its registers, and from `tex_ready` into the coalescer's clock-gate enables. The ECO stage's second round delayed the clocks of the seven worst gates, and its route of the changed nets took 14.5 ps of its repair back (-20.4 ps on estimates). The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
+- Hold from a clean checkout: `make signoff` of `7cb51a8` failed functional hold at SS, TT and FF (-5.7 ps at SS on 17 endpoints) and three more slack items on two machines outside this project's runs. The hold pass (`0e17859`) is the fix; no sign-off run of a layout made with it is in `runs/` unless `runs/full-h.rst` gives one, and no pending row stands for hold, so a miss fails the run.
+- The layout depends on the checkout's path through synthesis (see "Running"), so a clean build elsewhere gives another layout than any run recorded here, and its figures can differ from these.
 - The SRAM clock lead at FF is under 60 ps at one SRAM (49.1 ps at the least, at the tree of full-f, whose tree full-g keeps). No sign-off check measures it, and no row stands for it.
 - At power-up the AHB slave's data-phase flag becomes known at the first `fab_clk` edge at which `ahb_hready` is high (Interface specification, Resets). On a bus whose data-phase multiplexor starts with this slave's data phase open, and whose master then never sees HREADY high before the release, the first response after the release can be an ERROR. AHB-Lite asks every slave to hold HREADYOUT high during reset; this slave holds it low, as the interface specification states, so that an access accepted in reset ends with ERROR.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
-- Three tool faults shape the ECO stage's second round (`runs/full-g.rst`): OpenROAD's single-net estimate crashes until a repair command has run in the session, `repair_design` after its hold repair stops with ORD-2018, so that repair and the load split after it are left out, and in the session of the first round its first `repair_design` stopped with ORD-2018 too, so the later rounds run in a session of their own. The first pass was not run again at `cb7b911`; its database is the one that the first attempt wrote at `3e6e58e`, byte for byte full-f's.
+- Three tool faults shape the ECO stage's second round (`runs/full-g.rst`): OpenROAD's single-net estimate crashes until a repair command has run in the session, `repair_design` after its hold repair stops with ORD-2018, so that repair and the load split after it are left out, and in the session of the first round its first `repair_design` stopped with ORD-2018 too, so the later rounds run in a session of their own. In full-g the first pass was not run again at `cb7b911`; its database is the one that the first attempt wrote at `3e6e58e`, byte for byte full-f's. Run full-h's first pass ran from its own routed database, and its later pass stopped on ORD-2018 at the same point.
 - `signoff run --release` was not run, since an item stays in `signoff/pending`; release 1.0 stays full-c's.
 - The integration notes (`doc/integration.rst`) describe full-g's views (`make compare_views` and `scripts/integration_tables.py` on full-g's build and sign-off output), which come from a layout that misses setup at SS as above.
 
@@ -93,7 +99,7 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 |---|---|
 | `make synth` | Yosys synthesis into `build/rtc_collector/synth/` |
 | `make floorplan`, `scan`, `global`, `stitch`, `place` | flow stages through placement, each writing its database under `build/rtc_collector/` |
-| `make cts`, `groute`, `route`, `eco`, `finish`, `gds` | clock tree, global and detailed routing, the ECO stage's two passes on the routed database, fill and final database, GDS |
+| `make cts`, `groute`, `route`, `eco`, `finish`, `gds` | clock tree, global and detailed routing, the ECO stage's three passes on the routed database, fill and final database, GDS |
 | `make views` | hand-off views under `build/rtc_collector/views/`: GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC by mode, pin order of each edge |
 | `make pictures` | placed layout by unit, routed layout by layer with the clock tree, and the global-route congestion |
 | `make check_abstract` | routes a small core to a pin on each edge of the abstract and across it (part of `make final_checks`) |
@@ -110,4 +116,4 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`), and a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist. From an empty `build/` (run full-f) synthesis and placement take about 45 minutes, the clock-tree stages 39 (4 threads), global routing 58 (4 threads, 5.7 GB) and detailed routing 53 (25.9 GB); the ECO stage's first pass took 90 minutes and its second pass 59 (32.6 GB) in run full-g, fill, GDS and the views about 12, and the sign-off run about 70 minutes at `-j 6`. A clean clone ran `.ci/run` with an empty `HOME` in 26 minutes (1,564 s) at `e0445ad`, beside full-g's sign-off run, and passed (`ci: all checks passed`).
 
-The ECO stage works in rounds on the routed database. Each round extracts the block with the kit's rules (one SPEF serves every corner), times both modes at SS and FF, repairs, and routes its changes. The first round swaps the clock buffers above port registers more than 40 ps late at SS to SLVT, hangs every register clock pin over 55 ps at SS on a buffer of its own, repairs slew and capacitance, moves the loads over 288 ps of each data net onto a buffer at their centroid, repairs setup (sizing, SLVT and buffering) and hold in both modes with a 10 ps margin, and routes every signal net again in detail along the kept global routes. The second round works on the first round's extraction. It moves the port registers more than 40 ps from the mean onto earlier taps of the tree, puts a buffer on the clock pin of each clock gate whose enable misses setup by more than 30 ps where the gate's registers have 45 ps to spare, repeats the repairs with a 5 ps hold margin, and routes only the nets that it changed. The second round runs in a pass of its own (`6_1_eco.odb`) on the first round's database (`6_eco.odb`), in a new OpenROAD session, and the extraction after it gives the stage's figures. `ECO_ROUNDS`, `ECO_ROUTE` (the first round's route: `full`, `changed` or `guides`), `ECO_HOLD_MARGIN` (the first round's hold margin), and `ECO_PORT_BALANCE=0`, `ECO_GATE_DELAY=0`, `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` or `ECO_LOAD_SPLIT=0` change it.
+The ECO stage works in rounds on the routed database. Each round extracts the block with the kit's rules (one SPEF serves every corner), times both modes at SS and FF, repairs, and routes its changes. The first round swaps the clock buffers above port registers more than 40 ps late at SS to SLVT, hangs every register clock pin over 55 ps at SS on a buffer of its own, repairs slew and capacitance, moves the loads over 288 ps of each data net onto a buffer at their centroid, repairs setup (sizing, SLVT and buffering) and hold in both modes with a 10 ps margin, and routes every signal net again in detail along the kept global routes. The second round works on the first round's extraction. It moves the port registers more than 40 ps from the mean onto earlier taps of the tree, puts a buffer on the clock pin of each clock gate whose enable misses setup by more than 30 ps where the gate's registers have 45 ps to spare, repeats the repairs with a 5 ps hold margin, and routes only the nets that it changed. The second round runs in a pass of its own (`6_1_eco.odb`) on the first round's database (`6_eco.odb`), in a new OpenROAD session. The hold pass (`6_2_eco.odb`, `flow/lib/eco_hold.tcl`) then reads the second pass's database in a session of its own and extracts it. While that extraction shows a hold miss in either mode at SS or FF, a round repairs hold alone on the extracted wires with a 10 ps margin, puts an HB1xp67 delay cell ahead of any endpoint that the repair leaves below zero where its setup slack is at least 60 ps, routes only the nets that it changed, and extracts again, at most two rounds (`ECO_HOLD_ROUNDS`, 0 to leave the database as it is); a database whose first extraction meets hold passes unchanged. The last extraction gives the stage's figures, and the finishing stage reads `6_2_eco.odb`. The passes share their procedures in `flow/lib/eco_procs.tcl`. `ECO_ROUNDS`, `ECO_ROUTE` (the first round's route: `full`, `changed` or `guides`), `ECO_HOLD_MARGIN` (the first round's hold margin), and `ECO_PORT_BALANCE=0`, `ECO_GATE_DELAY=0`, `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` or `ECO_LOAD_SPLIT=0` change it.
