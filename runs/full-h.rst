@@ -87,8 +87,14 @@ their stamps matched and they did not run again.
        at SS), no clock-pin buffer, no clock gate delayed; setup -5.3 ps at SS on estimates,
        hold +5.2 ps; ``repair_design`` after the hold repair stopped on ORD-2018 and was
        caught, as in full-g; 221 cells added, 5 resized, 7 swapped to another Vt; 1,258 nets
-       routed again. Its route had not ended when this record was written
+       routed again; 0 router markers
      -
+   * - ECO later pass, extraction after the route
+     - setup -50.8 ps at SS (TNS -0.42 ns), +156.9 ps at FF; hold -5.7 ps at SS (TNS -51.4
+       ps) and -1.8 ps at FF (TNS -4.2 ps) in both modes; no slew or capacitance miss. These
+       are the hold figures of the failed clean-checkout sign-off above (-5.7 ps at SS,
+       51.4 ps in all; -1.8 ps at FF), so this build repeats that layout
+     - 3,920 s at 8 threads, 32.7 GB
    * - ECO hold pass
      - not yet run when this record was written
      -

@@ -12,7 +12,7 @@ The design is **not signed off**.
 
 `make signoff` from a clean checkout of `7cb51a8`, on two machines outside this project's runs, failed functional hold at SS, TT and FF (-5.7 ps at SS on 17 endpoints, `u_numbering.s2_pair` into the numbering entries' `entry_pair` registers; -2.6 ps at TT, -1.8 ps at FF) and three more slack items, none of them on the pending list. That layout is not run full-g's: synthesis can give another netlist in a checkout at another path (below, under "Running"), and run full-g's build held run full-f's stages. The ECO stage's later pass repaired hold with a 5 ps margin on estimates of its own cells' wires, routed its changes, and ended on the extraction after that route without repairing hold again.
 
-From `0e17859` the ECO stage has a third pass, the hold pass (`6_2_eco.odb`, described under "Running"), which repairs hold on the extracted wires while either mode misses hold at SS or FF, and routes only what it changed. Run full-h (`runs/full-h.rst`), a clean build in this project's checkout (stages up to the detailed route made at `7cb51a8`, whose stage inputs are the same, and the ECO stage at `0e17859`), is the first to run it. Its layout is another than full-g's (157,059 standard cells synthesized against 157,115). Its first pass ended on setup -39.2 ps at SS and hold -3.2 ps at FF in both modes on the extracted wires, and a trial of the hold pass on that database took hold to +10.1 ps at SS and +10.0 ps at FF on estimates before its route; what the record gives for the later pass, the hold pass and the sign-off is all that has run. Until a sign-off run of a clean build passes hold, hold stays open (below).
+From `0e17859` the ECO stage has a third pass, the hold pass (`6_2_eco.odb`, described under "Running"), which repairs hold on the extracted wires while either mode misses hold at SS or FF, and routes only what it changed. Run full-h (`runs/full-h.rst`), a clean build in this project's checkout (stages up to the detailed route made at `7cb51a8`, whose stage inputs are the same, and the ECO stage at `0e17859`), is the first to run it. Its layout is another than full-g's (157,059 standard cells synthesized against 157,115). Its first pass ended on setup -39.2 ps at SS and hold -3.2 ps at FF in both modes on the extracted wires. Its later pass ended on hold -5.7 ps at SS (51.4 ps in all) and -1.8 ps at FF in both modes, the figures of the failed clean-checkout sign-off, and on setup -50.8 ps at SS. A trial of the hold pass on that database took hold to +10.1 ps at SS and +10.0 ps at FF on estimates before its route; what the record gives for the later pass, the hold pass and the sign-off is all that has run. Until a sign-off run of a clean build passes hold, hold stays open (below).
 
 Run full-g (`runs/full-g.rst`) is the last layout with a sign-off run: `SIGNOFF OPEN rtc_collector (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, with setup at SS in functional mode (-34.9 ps on 88 of 65,897 endpoints, TNS -1.14 ns) the one open item, under its row in `signoff/pending`. It was made by the flow at `cb7b911`, before the hold pass, in a build folder that held run full-f's stages up to the detailed route and the first pass's database of an earlier attempt (`3e6e58e`), byte for byte full-f's; `make views THREADS=8` ran the second pass, fill, GDS and the views, and the sign-off run followed with the checkout at `e0445ad`. A clean checkout does not repeat that layout, so its figures below describe run full-g alone.
 
