@@ -58,7 +58,7 @@ Open:
 
 - Setup at SS: -34.9 ps on 88 endpoints (TNS -1.14 ns) in full-g, the best figure so far (full-e -40.7 ps, full-f -52.1 ps), with TT and FF met; in `signoff/pending`. The worst paths run from bank 0's port 0 write valid into the entry clock-gate enables of banks 0, 1, 3, 4 and 5, which are checked against the gate's own clock, one gate level ahead of its registers, and from `tex_ready` into the coalescer's clock-gate enables. The ECO stage's second round delayed the clocks of the seven worst gates, and its route of the changed nets took 14.5 ps of its repair back (-20.4 ps on estimates). The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
 - Hold from a clean checkout: `make signoff` of `7cb51a8` failed functional hold at SS, TT and FF (-5.7 ps at SS on 17 endpoints) and three more slack items on two machines outside this project's runs. The hold pass (`0e17859`) is the fix; no sign-off run of a layout made with it is in `runs/` unless `runs/full-h.rst` gives one, and no pending row stands for hold, so a miss fails the run.
-- The layout depends on the checkout's path through synthesis (see "Running"), so a clean build elsewhere gives another layout than any run recorded here, and its figures can differ from these.
+- The layout can depend on the checkout's path through synthesis (see "Running"): run full-f's build, made in another checkout, synthesized 157,115 cells and run full-h's, in the project's checkout, 157,059. Run full-h repeats the hold figures of the clean-checkout sign-off made on two other machines; a build at another path can still give another layout.
 - The SRAM clock lead at FF is under 60 ps at one SRAM (49.1 ps at the least, at the tree of full-f, whose tree full-g keeps). No sign-off check measures it, and no row stands for it.
 - At power-up the AHB slave's data-phase flag becomes known at the first `fab_clk` edge at which `ahb_hready` is high (Interface specification, Resets). On a bus whose data-phase multiplexor starts with this slave's data phase open, and whose master then never sees HREADY high before the release, the first response after the release can be an ERROR. AHB-Lite asks every slave to hold HREADYOUT high during reset; this slave holds it low, as the interface specification states, so that an access accepted in reset ends with ERROR.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
