@@ -96,8 +96,20 @@ their stamps matched and they did not run again.
        51.4 ps in all; -1.8 ps at FF), so this build repeats that layout
      - 3,920 s at 8 threads, 32.7 GB
    * - ECO hold pass
-     - not yet run when this record was written
+     - first extraction as the later pass's (hold -5.7 ps at SS, -1.8 ps at FF, both modes);
+       ``repair_design`` on the extracted wires; hold repair in both modes (RSZ-0046: 185
+       endpoints, 88 buffers; then 2 endpoints, 1 buffer); no endpoint left for a delay cell;
+       hold +10.4 ps at SS and +10.0 ps at FF on estimates, setup unchanged; 89 cells added;
+       329 nets routed again; 0 router markers
+     - 3,777 s at 8 threads, 32.4 GB
+   * - ECO hold pass, extraction after the route
+     - hold +9.7 ps at SS and +10.0 ps at FF in both modes, so the pass ended after one
+       round; setup -50.8 ps at SS (TNS -0.41 ns), +157.0 ps at FF; no slew or capacitance
+       miss; core_clk port registers 38.2 ps (SS) and 37.8 ps (FF) from the mean, none over
      -
+   * - fill, final database
+     - 308,080 fill cells, wire length 1,629,698 um, 51% utilization (50,645 um2 of cells)
+     - 32 s
 
 Trial of the hold pass
 ----------------------
@@ -114,4 +126,6 @@ followed. Its detailed route and second extraction did not run there.
 Sign-off
 --------
 
-No sign-off run of this layout had been made when this record was written.
+``signoff run signoff/rtc_collector.toml --only slack -j 6 --out build/signoff/slack`` started
+at 21:23 UTC on the final database; the full sign-off run was not started, since it could
+not end within the session. FULL_H_SLACK

@@ -864,13 +864,13 @@ placed, macros aside.
      - 49% placed, 51% final
    * - full-h
      - ``7cb51a8`` to the detailed route, ``0e17859`` from the ECO stage; ``make views THREADS=8`` from an empty ``build/`` in the project's checkout
-     - ECO hold pass (running when the row was written)
-     - placed -11.7; tree -26.4; global route -27.2; ECO first extraction -43.2, -3.0 on estimates after the first round's repairs, -39.2 after its route; -5.3 on estimates after the later pass's repairs, -50.8 after its route
-     - -0.27; -1.32; -0.85; -0.32; -0.42
-     - tree +10.1 SS, +8.2 FF; global route +9.5 SS, +8.1 FF; ECO first pass +3.5 SS, -3.2 FF in both modes; +5.2 SS on estimates after the later pass's repairs, -5.7 SS and -1.8 FF in both modes after its route
+     - final database; sign-off of the slack group only
+     - placed -11.7; tree -26.4; global route -27.2; ECO first extraction -43.2, -3.0 on estimates after the first round's repairs, -39.2 after its route; -5.3 on estimates after the later pass's repairs, -50.8 after its route and after the hold pass
+     - -0.27; -1.32; -0.85; -0.32; -0.42; -0.41
+     - tree +10.1 SS, +8.2 FF; global route +9.5 SS, +8.1 FF; ECO first pass +3.5 SS, -3.2 FF in both modes; +5.2 SS on estimates after the later pass's repairs, -5.7 SS and -1.8 FF in both modes after its route; hold pass +9.7 SS, +10.0 FF in both modes
      - 0
-     - 0 router markers after the detailed route and the ECO first pass
+     - 0 router markers after the detailed route and each ECO pass
      - 157,059 synthesized, 153,866 placed
      -
      - 0.7% placed
-     - 49% placed
+     - 49% placed, 51% final
