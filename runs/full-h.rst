@@ -128,4 +128,16 @@ Sign-off
 
 ``signoff run signoff/rtc_collector.toml --only slack -j 6 --out build/signoff/slack`` started
 at 21:23 UTC on the final database; the full sign-off run was not started, since it could
-not end within the session. FULL_H_SLACK
+not end within the session. The slack group ran in 843 s::
+
+  OPEN  slack        35 of 36 items passed, 843 s
+        fail setup/func/SS: -0.050751 ns (at least 0), u_numbering.queue_empty$_SDFF_PP1_/QN to
+             u_numbering.w_record0[42]$_DFF_P_/D; 27 of 65897 endpoints miss, by 0.4175 ns in all [open: ...]
+  figures: period_ns=0.943 setup_slack_ns=-0.050751 hold_slack_ns=0.009675
+  SIGNOFF PARTIAL rtc_collector (not signed off): 0 passed; open: slack; not run: ...
+
+Hold passed at every corner in both modes: +9.7 ps at SS (bank 7's SRAM read data into its
+``r3_data``), +12.2 ps at TT (``u_numbering.s2_pair`` into an entry's ``entry_pair``) and
++10.0 ps at FF (a wave-builder scan input). Setup at SS is the one open item, under its
+pending row, at -50.8 ps on 27 endpoints (full-g -34.9 ps on 88). Every other check of the
+sign-off (clocks, electrical, routing, DRC, LVS and the rest) was not run on this layout.

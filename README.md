@@ -12,7 +12,7 @@ The design is **not signed off**.
 
 `make signoff` from a clean checkout of `7cb51a8`, on two machines outside this project's runs, failed functional hold at SS, TT and FF (-5.7 ps at SS on 17 endpoints, `u_numbering.s2_pair` into the numbering entries' `entry_pair` registers; -2.6 ps at TT, -1.8 ps at FF) and three more slack items, none of them on the pending list. That layout is not run full-g's: synthesis can give another netlist in a checkout at another path (below, under "Running"), and run full-g's build held run full-f's stages. The ECO stage's later pass repaired hold with a 5 ps margin on estimates of its own cells' wires, routed its changes, and ended on the extraction after that route without repairing hold again.
 
-From `0e17859` the ECO stage has a third pass, the hold pass (`6_2_eco.odb`, described under "Running"), which repairs hold on the extracted wires while either mode misses hold at SS or FF, and routes only what it changed. Run full-h (`runs/full-h.rst`), a clean build in this project's checkout (stages up to the detailed route made at `7cb51a8`, whose stage inputs are the same, and the ECO stage at `0e17859`), is the first to run it. Its layout is another than full-g's (157,059 standard cells synthesized against 157,115). Its first pass ended on setup -39.2 ps at SS and hold -3.2 ps at FF in both modes on the extracted wires. Its later pass ended on hold -5.7 ps at SS (51.4 ps in all) and -1.8 ps at FF in both modes, the figures of the failed clean-checkout sign-off, and on setup -50.8 ps at SS. A trial of the hold pass on that database took hold to +10.1 ps at SS and +10.0 ps at FF on estimates before its route; what the record gives for the later pass, the hold pass and the sign-off is all that has run. Until a sign-off run of a clean build passes hold, hold stays open (below).
+From `0e17859` the ECO stage has a third pass, the hold pass (`6_2_eco.odb`, described under "Running"), which repairs hold on the extracted wires while either mode misses hold at SS or FF, and routes only what it changed. Run full-h (`runs/full-h.rst`), a clean build in this project's checkout (stages up to the detailed route made at `7cb51a8`, whose stage inputs are the same, and the ECO stage at `0e17859`), is the first to run it. Its layout is another than full-g's (157,059 standard cells synthesized against 157,115). Its first pass ended on setup -39.2 ps at SS and hold -3.2 ps at FF in both modes on the extracted wires. Its later pass ended on hold -5.7 ps at SS (51.4 ps in all) and -1.8 ps at FF in both modes, the figures of the failed clean-checkout sign-off, and on setup -50.8 ps at SS. Its hold pass then ran one round (89 hold cells, 329 nets routed again, 0 router markers), and the extraction after it gave hold +9.7 ps at SS and +10.0 ps at FF in both modes, with setup at SS unchanged at -50.8 ps. The slack group of the sign-off on full-h's final database (`signoff run signoff/rtc_collector.toml --only slack -j 6 --out build/signoff/slack`) passed hold at every corner in both modes (+9.7 ps at SS, +12.2 at TT, +10.0 at FF) and left setup at SS open under its pending row, at -50.8 ps on 27 of 65,897 endpoints (TNS -0.42 ns); the full sign-off run of full-h was not made, so its other checks are not judged. The routed layout of run full-h is `runs/full-h-routed.png`.
 
 Run full-g (`runs/full-g.rst`) is the last layout with a sign-off run: `SIGNOFF OPEN rtc_collector (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, with setup at SS in functional mode (-34.9 ps on 88 of 65,897 endpoints, TNS -1.14 ns) the one open item, under its row in `signoff/pending`. It was made by the flow at `cb7b911`, before the hold pass, in a build folder that held run full-f's stages up to the detailed route and the first pass's database of an earlier attempt (`3e6e58e`), byte for byte full-f's; `make views THREADS=8` ran the second pass, fill, GDS and the views, and the sign-off run followed with the checkout at `e0445ad`. A clean checkout does not repeat that layout, so its figures below describe run full-g alone.
 
@@ -57,7 +57,8 @@ Closed in run full-g, a layout that a clean checkout does not repeat: every sign
 Open:
 
 - Setup at SS: -34.9 ps on 88 endpoints (TNS -1.14 ns) in full-g, the best figure so far (full-e -40.7 ps, full-f -52.1 ps), with TT and FF met; in `signoff/pending`. The worst paths run from bank 0's port 0 write valid into the entry clock-gate enables of banks 0, 1, 3, 4 and 5, which are checked against the gate's own clock, one gate level ahead of its registers, and from `tex_ready` into the coalescer's clock-gate enables. The ECO stage's second round delayed the clocks of the seven worst gates, and its route of the changed nets took 14.5 ps of its repair back (-20.4 ps on estimates). The RTL branches for these causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
-- Hold from a clean checkout: `make signoff` of `7cb51a8` failed functional hold at SS, TT and FF (-5.7 ps at SS on 17 endpoints) and three more slack items on two machines outside this project's runs. The hold pass (`0e17859`) is the fix; no sign-off run of a layout made with it is in `runs/` unless `runs/full-h.rst` gives one, and no pending row stands for hold, so a miss fails the run.
+- Hold from a clean checkout: `make signoff` of `7cb51a8` failed functional hold at SS, TT and FF (-5.7 ps at SS on 17 endpoints) and three more slack items on two machines outside this project's runs. The hold pass (`0e17859`) met hold in run full-h's slack group at every corner in both modes; the full `make signoff` of a layout with the hold pass has not been run, and no pending row stands for hold, so a miss fails the run. The pass's delay-cell step has not yet had an endpoint to mend.
+- Setup at SS in run full-h is -50.8 ps (27 endpoints, TNS -0.42 ns), worse than full-g's -34.9 ps: the later pass's route took it from -5.3 ps on estimates; the hold pass left it unchanged.
 - The layout can depend on the checkout's path through synthesis (see "Running"): run full-f's build, made in another checkout, synthesized 157,115 cells and run full-h's, in the project's checkout, 157,059. Run full-h repeats the hold figures of the clean-checkout sign-off made on two other machines; a build at another path can still give another layout.
 - The SRAM clock lead at FF is under 60 ps at one SRAM (49.1 ps at the least, at the tree of full-f, whose tree full-g keeps). No sign-off check measures it, and no row stands for it.
 - At power-up the AHB slave's data-phase flag becomes known at the first `fab_clk` edge at which `ahb_hready` is high (Interface specification, Resets). On a bus whose data-phase multiplexor starts with this slave's data phase open, and whose master then never sees HREADY high before the release, the first response after the release can be an ERROR. AHB-Lite asks every slave to hold HREADYOUT high during reset; this slave holds it low, as the interface specification states, so that an access accepted in reset ends with ERROR.
