@@ -110,6 +110,11 @@ their stamps matched and they did not run again.
    * - fill, final database
      - 308,080 fill cells, wire length 1,629,698 um, 51% utilization (50,645 um2 of cells)
      - 32 s
+   * - GDS and views
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order; ``make views``
+       ended with status 0 at 21:35 UTC. ``make compare_views`` and ``make final_checks`` were
+       not run on them
+     -
 
 Trial of the hold pass
 ----------------------
