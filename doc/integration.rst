@@ -9,26 +9,23 @@ specification gives what the block does at its ports and registers. These notes 
 you need to place, connect and time it.
 
 Release 1.0 is run full-c (commit ``3b2fe76``). These notes describe the views of the later
-run full-g, made by the flow at commit ``cb7b911``. Its build held run full-f's stages up to
-the detailed route, whose inputs are unchanged since ``75f52f4``, and the ECO stage's first
-pass is full-f's database. ``make views`` ran the ECO stage's second pass, fill and every
-view, and the sign-off run followed on the same build. That layout does **not** sign off:
-setup at SS misses by 34.9 ps on 88 endpoints, while hold, the port registers, slew and every
+run full-h, a build from an empty ``build/`` in a clean checkout: the stages up to the
+detailed route were made at commit ``7cb51a8`` and the ECO stage, fill and every view at
+``0e17859``, whose stage inputs up to the detailed route are the same. ``make signoff`` then
+ran the sign-off command and the final checks on that build with the checkout at
+``df1316b``. That layout does **not** sign off: setup at SS misses by 50.8 ps on 27
+endpoints, while hold at SS, TT and FF in both modes, the port registers, slew and every
 other check pass. Every figure below names the run that made it. Run views-a is the placed
 database of an earlier netlist with fill added, on which the view scripts were first tried,
 and run route-c is the routed database of run full-b without its ECO stage. The tables of
 insertion delay, abstract against block, scan chains and power are printed by
 ``scripts/integration_tables.py`` from the build folder and the sign-off output of run
-full-g.
+full-h.
 
-A clean checkout does not repeat run full-g's layout: synthesis can give another netlist in a
-checkout at another path, and from ``0e17859`` the ECO stage has a third pass, which repairs
-the hold misses that the extraction after its second pass shows. The figures below are run
-full-g's alone; no views of a layout made with the hold pass are described here.
+Against the views of the earlier run full-g, the pins, the supply pins, the number of arcs
+and the scan chains are the same; the latest insertion delay of ``core_clk`` is 49.7 ps
+shorter at SS, 34.3 ps at TT and 24.9 ps at FF, and the earliest 2 to 4 ps shorter.
 
-Against the views of run full-f, the latest insertion delay of ``core_clk`` is 30 ps longer
-at SS, 18 ps at TT and 1 ps at FF, and the earliest is the same. ``fab_clk``, the pins, the
-supply grid, the number of arcs, the scan chains and the power are the same.
 
 Views
 -----
@@ -71,7 +68,7 @@ The timing abstract of each corner is written in a session that loads that corne
 because with several corners loaded every model takes the slow corner's clock-to-output. It
 is written from the functional constraints without ``set_driving_cell`` (the session sets
 ``timing_model_view``), because ``write_timing_model`` adds the driving cell to every arc.
-The session stops if a driver is still set. Run full-g wrote 852 pins and 1,162 arcs at
+The session stops if a driver is still set. Run full-h wrote 852 pins and 1,162 arcs at
 each corner.
 
 
@@ -83,7 +80,7 @@ edge, on M5 at the north and south edges and on M4 at the east and west edges. P
 block with its origin on the 48 nm grid of the M4 and M5 tracks in both directions, so that
 every pin lies on a track of the core. ``make check_abstract`` places it at (30.24, 30.24) um.
 
-.. list-table:: Pin sides, run full-g
+.. list-table:: Pin sides, run full-h
    :header-rows: 1
 
    * - edge
@@ -177,7 +174,7 @@ the core can route over the block on M8 between the straps and on M9 between the
      - 21.6
      - mesh and supply pins
 
-In run full-g the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
+In run full-h the VSS pins are 30 M9 straps whose left edges lie at x = 5.36 um plus
 multiples of 21.6 um, and the VDD pins 29 straps at x = 7.76 um plus multiples of 21.6 um,
 each from y = 2.151 to 159.849 um. The block's M8 straps lie at y = 5.36 um (VSS) and
 7.76 um (VDD) plus multiples of 21.6 um.
@@ -202,25 +199,25 @@ and you must not add the insertion delay again with ``set_clock_latency``. The a
 gives the insertion delay as its ``min_clock_tree_path`` and ``max_clock_tree_path``, which
 you can use to balance the core's tree.
 
-.. list-table:: Insertion delay in the abstract, run full-g (ps)
+.. list-table:: Insertion delay in the abstract, run full-h (ps)
    :header-rows: 1
 
    * - corner
      - ``core_clk``
      - ``fab_clk``
    * - SS
-     - 522.2 to 855.8
-     - 67.6 to 75.2
+     - 518.3 to 806.1
+     - 66.7 to 73.4
    * - TT
-     - 407.8 to 651.0
-     - 53.5 to 59.9
+     - 403.8 to 616.7
+     - 53.0 to 58.5
    * - FF
-     - 340.8 to 532.7
-     - 45.2 to 50.9
+     - 338.6 to 507.8
+     - 44.7 to 49.6
 
 The values are the ``cell_rise`` of the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin in ``rtc_collector_ss.lib``, ``_tt.lib`` and
-``_ff.lib`` of run full-g. They give the rising edge at the earliest and the latest register,
+``_ff.lib`` of run full-h. They give the rising edge at the earliest and the latest register,
 from a clock pin without a driver, on the final layout. The range includes the clock gates'
 own clock pins, which the tree reaches ahead of their registers.
 
@@ -359,7 +356,7 @@ mixes the two domains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ASAP
 flip-flops have only an inverted output, so a chain of odd length returns the complement of
 what entered it.
 
-.. list-table:: Scan chains, run full-g
+.. list-table:: Scan chains, run full-h
    :header-rows: 1
 
    * - chains
@@ -381,8 +378,8 @@ what entered it.
 
 The clock tree stage links the chains again in tree order and rewrites the chain list
 (``reports/scan_chains.txt``), which gives each chain's length, parity and end flip-flops.
-The table comes from that list in run full-g, which holds 31,540 scan flip-flops. The shift
-simulation on the final netlist of run full-g passed on all 16 chains.
+The table comes from that list in run full-h, which holds 31,540 scan flip-flops. The shift
+simulation on the final netlist of run full-h passed on all 16 chains.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and pulse
 ``core_clk`` and ``fab_clk`` together at 100 MHz. ``scan_en`` is also the test enable of
@@ -393,31 +390,31 @@ every clock gate, so the gated registers shift with the others. In functional mo
 Power and supply drop
 ---------------------
 
-The sign-off run of full-g took the power on the final netlist with its parasitics on the
+The sign-off run of full-h took the power on the final netlist with its parasitics on the
 testbench's ``workload`` run at the functional periods at TT, and the static drop
 of each rail with ideal supplies at the M9 pins.
 
-.. list-table:: Power and static drop, run full-g
+.. list-table:: Power and static drop, run full-h
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 197.7 mW
+     - 197.6 mW
    * - SRAM macros
      - 118.7 mW
    * - sequential cells
-     - 27.4 mW
+     - 27.3 mW
    * - combinational cells
-     - 26.1 mW
+     - 26.2 mW
    * - clock tree
-     - 25.6 mW
+     - 25.4 mW
    * - leakage, included above
      - 2.9 mW
    * - static drop on VDD
      - 12.7 mV (1.81%)
    * - static drop on VSS
-     - 13.4 mV (1.91%)
+     - 13.4 mV (1.92%)
 
 The drops of the block and of the core's grid add, and the limit of 3% per rail is shared
 between them. With the figures above, the core's grid has 1.19% on VDD and 1.08% on VSS left
@@ -432,10 +429,10 @@ the same corner in a one-instance wrapper, with the functional constraints of th
 each reference pin replaced by its clock arrival, so both sides see the same arrival times
 at the ports. It gives setup and hold at the inputs and clock-to-output at the outputs, in
 ps from the clock edge at the block's clock pin. The table comes from ``make compare_views``
-on the views of run full-g, with the exceptions that end at internal pins (the reset pins'
+on the views of run full-h, with the exceptions that end at internal pins (the reset pins'
 paths to their synchronizers) left out of the wrapper's constraints.
 
-.. list-table:: Abstract minus block over every timed port of a group, run full-g (ps)
+.. list-table:: Abstract minus block over every timed port of a group, run full-h (ps)
    :header-rows: 1
 
    * - group
@@ -446,64 +443,64 @@ paths to their synchronizers) left out of the wrapper's constraints.
      - FF setup or latest
      - FF hold or earliest
    * - ingress in
-     - -53.3 to -43.0
-     - -53.8 to -45.8
-     - -39.9 to -33.0
-     - -40.1 to -34.9
-     - -32.2 to -27.1
-     - -32.6 to -28.8
+     - -57.2 to -40.5
+     - -56.0 to -43.3
+     - -42.9 to -31.4
+     - -42.2 to -33.1
+     - -34.7 to -25.7
+     - -34.5 to -27.2
    * - completions in
-     - -48.9 to -43.3
-     - -50.9 to -45.9
-     - -36.9 to -32.8
-     - -38.3 to -34.5
-     - -30.1 to -26.8
-     - -31.2 to -28.0
+     - -47.6 to -42.7
+     - -49.8 to -45.3
+     - -35.8 to -32.4
+     - -37.4 to -34.1
+     - -29.0 to -26.5
+     - -30.9 to -27.8
    * - AHB in
-     - -22.8 to -1.8
-     - -17.8 to -14.0
-     - -18.4 to -3.9
-     - -10.7 to -7.9
-     - -15.8 to -4.8
-     - -7.7 to -4.5
+     - -20.8 to -1.8
+     - -18.2 to -14.5
+     - -17.2 to -4.1
+     - -10.3 to -7.6
+     - -14.7 to -4.9
+     - -7.5 to -4.3
    * - dispatch out
-     - +9.4 to +43.8
-     - +26.4 to +63.4
-     - +6.6 to +30.1
-     - +19.5 to +43.4
-     - +4.8 to +21.2
-     - +15.4 to +31.9
+     - +9.1 to +52.2
+     - +27.2 to +70.3
+     - +6.2 to +37.1
+     - +20.2 to +48.8
+     - +4.5 to +26.0
+     - +15.7 to +35.9
    * - scatter-back out
-     - -2.0 to +22.2
-     - +21.4 to +44.3
-     - -1.1 to +14.4
-     - +15.8 to +32.2
-     - -0.7 to +10.2
-     - +12.2 to +25.4
+     - -2.4 to +22.2
+     - +20.3 to +39.5
+     - -1.4 to +14.4
+     - +14.8 to +28.8
+     - -0.8 to +10.3
+     - +11.7 to +22.7
    * - texture out
-     - -0.7 to +79.7
-     - +21.6 to +90.7
-     - 0.0 to +54.1
-     - +16.5 to +63.1
-     - +0.2 to +38.7
-     - +13.1 to +46.7
+     - -0.6 to +81.6
+     - +23.1 to +93.0
+     - 0.0 to +54.9
+     - +17.1 to +64.3
+     - +0.3 to +39.0
+     - +13.4 to +47.1
    * - AHB out
-     - -2.0 to +20.9
-     - +18.3 to +60.8
-     - +1.3 to +16.2
-     - +15.4 to +44.2
-     - +2.6 to +13.1
-     - +13.0 to +35.1
+     - -1.8 to +28.3
+     - +18.0 to +63.4
+     - +1.5 to +21.2
+     - +15.2 to +45.6
+     - +2.7 to +16.5
+     - +12.9 to +35.6
 
 At an input a negative difference means that the abstract asks for less than the block, so
 it is optimistic. At an output a positive difference means that the abstract's data leaves
-later than the block's. On the views of run full-g the abstract is optimistic at the core
-inputs by 43 to 54 ps at SS, 33 to 40 ps at TT and 27 to 33 ps at FF, 5 to 6% of the latest
+later than the block's. On the views of run full-h the abstract is optimistic at the core
+inputs by 41 to 57 ps at SS, 31 to 43 ps at TT and 26 to 35 ps at FF, 5 to 7% of the latest
 insertion delay of ``core_clk`` at each corner, because it carries no derate. Its earliest
-clock-to-output is later than the block's by 18 to 91 ps at SS, 15 to 63 ps at TT and 12 to
+clock-to-output is later than the block's by 18 to 93 ps at SS, 15 to 64 ps at TT and 12 to
 47 ps at FF, because it has one arc per output, taken from the latest path. The largest
-differences are at the texture outputs (up to 91 ps at SS), followed by the dispatch outputs
-(63 ps) and ``ahb_hreadyout`` and ``ahb_hresp`` (60 and 61 ps), which are launched by the
+differences are at the texture outputs (up to 93 ps at SS), followed by the dispatch outputs
+(70 ps) and ``ahb_hreadyout`` and ``ahb_hresp`` (62.5 and 63.4 ps), which are launched by the
 second stage of the fabric reset synchronizer (``u_fab_reset``). Hold at a receiving neighbour must
 therefore be timed with the netlist and the SPEF.
 
@@ -526,4 +523,4 @@ Limits of the views
   1.0 mW for each register file). The SRAM timing at SS and FF, the power and the supply drop
   rest on them and are estimates.
 - The view scripts were first tried on the unrouted stand-in of run views-a. Runs route-c,
-  full-c, full-d, full-e, full-f and full-g built every view, the SPEF among them, on the routed layout.
+  full-c, full-d, full-e, full-f, full-g and full-h built every view, the SPEF among them, on the routed layout.

@@ -98,15 +98,15 @@ After release 1.0
 -----------------
 
 Later commits change the floorplan, synthesis, the tracker and bank-slice RTL, the shift
-constraints, the scan restitch, the clock-gate tree, the AHB slave and the ECO stage, as
-the README lists under "Changes after release 1.0". The latest layout is run full-g
-(``runs/full-g.rst``), made by the flow at ``cb7b911``. It meets hold in both modes, the
-port-register window, slew, routing, DRC and LVS, with setup at -34.9 ps at SS. It is not
-a release.
-
-A clean checkout of ``7cb51a8`` gave another layout, which missed functional hold at SS
-(-5.7 ps), TT and FF. From ``0e17859`` the ECO stage has a hold pass that repairs what the
-extraction after its second pass shows (``runs/full-h.rst``).
+constraints, the scan restitch, the clock-gate tree, the AHB slave and the ECO stage, which
+from ``0e17859`` has a third pass that repairs hold on the extracted wires, as the README
+lists under "Changes after release 1.0". The latest layout is run full-h
+(``runs/full-h.rst``), a build from an empty ``build/`` in a clean checkout, judged by
+``make signoff`` with the checkout at ``df1316b``. Its sign-off run ends ``SIGNOFF OPEN
+rtc_collector (not signed off): 27 passed; open: slack``: setup at SS misses by 50.8 ps
+on 27 endpoints, under its row in ``signoff/pending``, and every other item passes, hold at
+SS, TT and FF in both modes among them; the project's own checks on the final layout pass.
+It is not a release.
 
 Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both
 domains, power-up included, although no access asked for it. A master that parks IDLE

@@ -1,5 +1,5 @@
 Run full-h: a clean build with the ECO stage's hold pass
-=======================================================
+========================================================
 
 Why
 ---
@@ -112,8 +112,8 @@ their stamps matched and they did not run again.
      - 32 s
    * - GDS and views
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order; ``make views``
-       ended with status 0 at 21:35 UTC. ``make compare_views`` and ``make final_checks`` were
-       not run on them
+       ended with status 0 at 21:35 UTC. ``make compare_views`` and ``make final_checks`` ran
+       on them later (below)
      -
 
 Trial of the hold pass
@@ -131,18 +131,103 @@ followed. Its detailed route and second extraction did not run there.
 Sign-off
 --------
 
-``signoff run signoff/rtc_collector.toml --only slack -j 6 --out build/signoff/slack`` started
-at 21:23 UTC on the final database; the full sign-off run was not started, since it could
-not end within the session. The slack group ran in 843 s::
+Slack group
+~~~~~~~~~~~
 
-  OPEN  slack        35 of 36 items passed, 843 s
+``signoff run signoff/rtc_collector.toml --only slack -j 6 --out build/signoff/slack`` ran
+first, from 21:23 UTC on the final database, in 843 s. It gave the figures of the full run
+below: 35 of 36 items, setup/func/SS open under its pending row.
+
+Full sign-off
+~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from 22:16 UTC on the same build, with
+the checkout at ``df1316b`` (whose flow, constraints and RTL are those of ``0e17859``). Every
+stage's stamp matched, so make rebuilt nothing and went straight to the sign-off command
+(``signoff run signoff/rtc_collector.toml -j 6 --record --out build/signoff/full``) and then
+``make final_checks``. It took 71 minutes and ended with status 0::
+
+  OPEN  slack        35 of 36 items passed, 1564 s
         fail setup/func/SS: -0.050751 ns (at least 0), u_numbering.queue_empty$_SDFF_PP1_/QN to
              u_numbering.w_record0[42]$_DFF_P_/D; 27 of 65897 endpoints miss, by 0.4175 ns in all [open: ...]
-  figures: period_ns=0.943 setup_slack_ns=-0.050751 hold_slack_ns=0.009675
-  SIGNOFF PARTIAL rtc_collector (not signed off): 0 passed; open: slack; not run: ...
+  SIGNOFF OPEN rtc_collector (not signed off): 27 passed; open: slack; not applicable: frozen,
+          antenna, rebuilt, levels, faults, record
 
-Hold passed at every corner in both modes: +9.7 ps at SS (bank 7's SRAM read data into its
-``r3_data``), +12.2 ps at TT (``u_numbering.s2_pair`` into an entry's ``entry_pair``) and
-+10.0 ps at FF (a wave-builder scan input). Setup at SS is the one open item, under its
-pending row, at -50.8 ps on 27 endpoints (full-g -34.9 ps on 88). Every other check of the
-sign-off (clocks, electrical, routing, DRC, LVS and the rest) was not run on this layout.
+.. list-table:: Sign-off of run full-h, by check
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - 35 of 36. Setup at SS -50.8 ps (27 of 65,897 endpoints, TNS -0.42 ns), open under
+       its row; the worst paths run from ``u_numbering.queue_empty`` into
+       ``u_numbering.w_record0`` and from ``u_ingress0.input_data[120]`` into
+       ``u_numbering.fetched0``. Setup +100.0 ps at TT and +156.8 ps at FF. Hold +9.7 ps at
+       SS (bank 7's SRAM read data into its ``r3_data``), +12.2 ps at TT
+       (``u_numbering.s2_pair[207]`` into an entry's ``entry_pair``) and +10.0 ps at FF (a
+       wave-builder scan input), the same in both modes
+   * - clocks
+     - 16 of 16: core_clk port registers 38.2 ps (SS), 38.0 ps (TT) and 37.8 ps (FF) from the
+       mean, none of 788 over 47.15 ps; fab_clk 1.2 ps; clock-pin slew at TT 49.5 ps, no
+       pin over 60 ps
+   * - electrical
+     - 13 of 13: no slew or capacitance miss at any corner (worst slew 315.9 ps at SS
+       against 320 ps), every port buffered
+   * - routing, drc, lvs
+     - 6 of 6 (0 router markers, no open or short), 3 of 3, 7 of 7
+   * - ir, power
+     - 2 of 2 (13.4 mV, 1.92% on VSS; 12.7 mV, 1.81% on VDD), 4 of 4 (197.6 mW)
+   * - bench, coverage, mutants
+     - 16 of 16; 3 of 3 (99.48% lines, 98.37% branches); 2 of 2 (29 of 30, 19 of 20, the
+       two listed survivors)
+   * - gatesim, rtl, equiv
+     - 24 of 24; 7 of 7 (8 of 97,758 compare points rest on 20,000 random cycles); 6 of 6
+   * - crossings, exceptions, constrained, sdc, corners, macros, parasitics, placement,
+       goals, lock
+     - all items passed
+
+``runs/signoff.csv`` holds the figures that ``--record`` wrote (setup -0.050751 ns, hold
++0.009675 ns, 197.6 mW, 1,630,006 um of wire, 25,871 um2 of cells).
+
+``make final_checks`` then passed: SLVT 1.50% of 167,761 standard cells (limit 32%), the
+abstract check (5 nets routed to the block's pins and across it), the floorplan check 22 of
+22 and the chain check 24 of 24 on the final database, the shift through all 16 chains on the
+final netlist, and the four-state check (458 samples over its four power-ups).
+
+Every check that run full-g passed passes here too; setup at SS is the one open item, at
+-50.8 ps against full-g's -34.9 ps.
+
+Views
+~~~~~
+
+``make compare_views`` (10 minutes at 4 threads) and ``scripts/integration_tables.py
+build/rtc_collector build/signoff/full --run full-h`` made the tables of the integration
+notes. The abstract is optimistic at the core inputs by 40.5 to 57.2 ps at SS, 31.4 to 42.9
+ps at TT and 25.7 to 34.7 ps at FF, and its earliest clock-to-output is later than the
+block's by up to 93.0 ps at SS (texture outputs). The pins, the supply pins, the 852 pins
+and 1,162 arcs of each Liberty view and the scan chains are those of run full-g. ``make
+pictures`` drew ``runs/full-h-place.png`` and ``runs/full-h-congestion.png``.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The tree stage's report (``reports/cts_macro_clocks.rpt``) gives the SRAM clock lead at FF
+as 36.0 to 81.5 ps over the 22 macro clock pins, five of them under the plan's 60 ps: bank
+0 (36.0), bank 1 (50.8), coalescer SRAM 0 (57.3), bank 3 (58.5) and bank 11 (59.7). Run
+full-f's tree, which full-g kept, had one (49.1 ps). No sign-off check measures the lead;
+hold at the SRAMs' inputs and outputs passes at every corner.
+
+Trial of the delay-cell step
+----------------------------
+
+The hold pass's delay-cell step had never had an endpoint to mend. A trial script outside
+the flow (in a scratch folder, 4 threads, 20 minutes) read ``6_1_eco.odb`` and its SPEF,
+sourced the flow's settings and ``flow/lib/eco_procs.tcl``, ran the pass's
+``repair_design`` (which changed nothing) and then, with no hold repair, called
+``insert_hold_delays`` in shift mode and in functional mode, as the pass does. It put 17
+HB1xp67 cells ahead of the shift-mode endpoints and 6 more ahead of functional ones, and on
+estimates of the changed nets hold went from -5.7 to -0.8 ps at SS (TNS -51.4 to -2.8 ps) and
+from -1.8 to +0.4 ps at FF, with setup unchanged and no slew or capacitance miss. So the step
+runs and mends most of a small miss, but one HB1xp67 does not always lift an endpoint by
+10 ps; in the pass it follows the hold repair, and a second round repairs what the route
+leaves. The trial did not route or extract.

@@ -864,13 +864,13 @@ placed, macros aside.
      - 49% placed, 51% final
    * - full-h
      - ``7cb51a8`` to the detailed route, ``0e17859`` from the ECO stage; ``make views THREADS=8`` from an empty ``build/`` in the project's checkout
-     - final database; sign-off of the slack group only
-     - placed -11.7; tree -26.4; global route -27.2; ECO first extraction -43.2, -3.0 on estimates after the first round's repairs, -39.2 after its route; -5.3 on estimates after the later pass's repairs, -50.8 after its route and after the hold pass
-     - -0.27; -1.32; -0.85; -0.32; -0.42; -0.41
-     - tree +10.1 SS, +8.2 FF; global route +9.5 SS, +8.1 FF; ECO first pass +3.5 SS, -3.2 FF in both modes; +5.2 SS on estimates after the later pass's repairs, -5.7 SS and -1.8 FF in both modes after its route; hold pass +9.7 SS, +10.0 FF in both modes
+     - sign-off by ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on that build (checkout at ``df1316b``): SIGNOFF OPEN (slack: setup at SS only); ``make final_checks`` passed
+     - placed -11.7; tree -26.4; global route -27.2; ECO first extraction -43.2, -3.0 on estimates after the first round's repairs, -39.2 after its route; -5.3 on estimates after the later pass's repairs, -50.8 after its route and after the hold pass; sign-off -50.8
+     - -0.27; -1.32; -0.85; -0.32; -0.42; -0.41; sign-off -0.42
+     - tree +10.1 SS, +8.2 FF; global route +9.5 SS, +8.1 FF; ECO first pass +3.5 SS, -3.2 FF in both modes; +5.2 SS on estimates after the later pass's repairs, -5.7 SS and -1.8 FF in both modes after its route; hold pass +9.7 SS, +10.0 FF in both modes; sign-off +9.7 SS, +12.2 TT, +10.0 FF in both modes
      - 0
-     - 0 router markers after the detailed route and each ECO pass
-     - 157,059 synthesized, 153,866 placed
-     -
-     - 0.7% placed
+     - 0 router markers after the detailed route and each ECO pass; routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 157,059 synthesized, 153,866 placed, 167,761 final
+     - 25,871 final
+     - 0.7% placed, 1.50% final
      - 49% placed, 51% final
