@@ -15,7 +15,9 @@ detailed route were made at commit ``7cb51a8`` and the ECO stage, fill and every
 ran the sign-off command and the final checks on that build with the checkout at
 ``df1316b``. That layout does **not** sign off: setup at SS misses by 50.8 ps on 27
 endpoints, while hold at SS, TT and FF in both modes, the port registers, slew and every
-other check pass. Every figure below names the run that made it. Run views-a is the placed
+other check pass. Inside the block the SRAM clock lead at FF, which no sign-off check
+measures, is under the plan's 60 ps at five of the 22 macro clock pins (36.0 ps at the
+least). Every figure below names the run that made it. Run views-a is the placed
 database of an earlier netlist with fill added, on which the view scripts were first tried,
 and run route-c is the routed database of run full-b without its ECO stage. The tables of
 insertion delay, abstract against block, scan chains and power are printed by

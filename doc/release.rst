@@ -106,7 +106,9 @@ lists under "Changes after release 1.0". The latest layout is run full-h
 rtc_collector (not signed off): 27 passed; open: slack``: setup at SS misses by 50.8 ps
 on 27 endpoints, under its row in ``signoff/pending``, and every other item passes, hold at
 SS, TT and FF in both modes among them; the project's own checks on the final layout pass.
-It is not a release.
+The SRAM clock lead at FF, which no sign-off check measures, is under the plan's 60 ps at
+five of its 22 macro clock pins (36.0 ps at the least). It is not a release, and
+``signoff run --release`` was not run on it.
 
 Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both
 domains, power-up included, although no access asked for it. A master that parks IDLE

@@ -8,17 +8,15 @@ The routed layout of run full-h (macros labelled, wiring drawn by its busiest la
 
 ## Status
 
-The design is **not signed off**: setup at SS misses by 50.8 ps, and that is the one open item.
-
-The latest layout is run full-h (`runs/full-h.rst`), a build from an empty `build/` in a clean checkout: the stages up to the detailed route were made at `7cb51a8` and the ECO stage, fill, GDS and views at `0e17859`, whose stage inputs up to the detailed route are the same. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` then ran on that build with the checkout at `df1316b`; every stage's stamp matched, so it ran the sign-off command and `make final_checks`, and ended with status 0 on
+The design is **not signed off**. The latest layout is run full-h (`runs/full-h.rst`), a build from an empty `build/` in a clean checkout: the stages up to the detailed route were made at `7cb51a8` and the ECO stage, fill, GDS and views at `0e17859`, whose stage inputs up to the detailed route are the same. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` then ran on that build with the checkout at `df1316b`; every stage's stamp matched, so it ran the sign-off command and `make final_checks`, and ended with status 0 on
 
 `SIGNOFF OPEN rtc_collector (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 
-The one open item is setup at SS in functional mode, -50.8 ps on 27 of 65,897 endpoints (TNS -0.42 ns), under its row in `signoff/pending`. Hold passes at SS, TT and FF in both modes (+9.7, +12.2 and +10.0 ps), with no row for it, as do the port registers, clock-pin slew, slew and capacitance, routing, DRC, LVS, IR drop, power, the gate-level bench and the proofs. The project's own checks on the final layout (`make final_checks`) passed.
+The one open item is setup at SS in functional mode, -50.8 ps on 27 of 65,897 endpoints (TNS -0.42 ns), under its row in `signoff/pending`. Every other item passes, hold at SS, TT and FF in both modes among them, and so do the project's own checks on the final layout. The SRAM clock lead at FF, which no sign-off check measures, is under the plan's 60 ps at five of the 22 macro clock pins (36.0 ps at the least). The hand-off views and the integration notes (`doc/integration.rst`) are run full-h's.
 
-The ECO stage has three passes on the routed database (described under "Running"); the third, the hold pass, repairs on the extracted wires the hold misses that the second pass's route leaves. In run full-h the second pass ended on hold -5.7 ps at SS and -1.8 ps at FF in both modes, and the hold pass's one round took hold to +9.7 and +10.0 ps, with setup unchanged.
+Not run on run full-h: `signoff run --release` (an item stays in `signoff/pending`), the Murphi models (`make model`, outside `make signoff` and CI), and the DRC deck outside the 218 of 1,088 windows that the sign-off command drew.
 
-Release 1.0 is commit `3b2fe76`, built and judged by run full-c with `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` (`runs/full-c.rst`, `doc/release.rst`). Its sign-off run ended `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. From `75f52f4` the slave's data-phase flag follows AHB-Lite in reset too, which mends it. `signoff run --release` has not been run, since an item stays in `signoff/pending`.
+Release 1.0 is commit `3b2fe76`, built and judged by run full-c with `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` (`runs/full-c.rst`, `doc/release.rst`). Its sign-off run ended `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. From `75f52f4` the slave's data-phase flag follows AHB-Lite in reset too, which mends it.
 
 ## Targets against results
 
@@ -58,14 +56,15 @@ Closed in run full-h, a clean build judged by `make signoff`: every sign-off che
 
 Open:
 
-- Setup at SS: -50.8 ps on 27 endpoints (TNS -0.42 ns) in full-h, with TT and FF met; in `signoff/pending`. Its worst paths run from the numbering unit's `queue_empty` into its `w_record0` registers and from ingress 0's `input_data[120]` into the numbering unit's `fetched0` registers. After the ECO stage's second pass's repairs the estimate was -5.3 ps; the route of its changes took it to -50.8 ps, and the hold pass left it there. The best figure so far is run full-g's -34.9 ps (full-e -40.7 ps, full-f -52.1 ps), where the worst paths ended at clock-gate enables. The RTL branches for those causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
-- The SRAM clock lead at FF is under 60 ps at five of the 22 macro clock pins at run full-h's tree (36.0 ps at bank 0's SRAM, then 50.8 to 59.7 ps at bank 1's, coalescer SRAM 0's, bank 3's and bank 11's). No sign-off check measures it, no row stands for it, and hold at the SRAMs passes at every corner.
-- The layout can depend on the checkout's path through synthesis (see "Running"): run full-f's build, made in another checkout, synthesized 157,115 cells and run full-h's, in the project's checkout, 157,059. The hold pass mends the hold misses that this showed, but a build at another path can still give another layout, and its figures can differ from full-h's.
+- Setup at SS, in `signoff/pending` (TT and FF met). In run full-h its worst paths run from the numbering unit's `queue_empty` into its `w_record0` registers and from ingress 0's `input_data[120]` into the numbering unit's `fetched0` registers. After the ECO stage's second pass's repairs the estimate was -5.3 ps; the route of its changes took it to -50.8 ps, and the hold pass left it there. The best figure so far is run full-g's -34.9 ps (full-e -40.7 ps, full-f -52.1 ps), where the worst paths ended at clock-gate enables. The RTL branches for those causes (`setup-rtl`, `setup-rtl-2`, runs copies-1 and copies-2) are not merged, since their placements came out worse (`runs/copies-1.rst`).
+- The SRAM clock lead at FF, at run full-h's tree: 36.0 ps at bank 0's SRAM, then 50.8 to 59.7 ps at bank 1's, coalescer SRAM 0's, bank 3's and bank 11's, under the plan's 60 to 100 ps. No row stands for it, since no sign-off check measures it; hold at the SRAMs passes at every corner.
+- The layout can depend on the checkout's path through synthesis (see "Running"): run full-f's build, made in another checkout, synthesized 157,115 cells and run full-h's, in the project's checkout, 157,059. A build at another path can give another layout, whose figures can differ from run full-h's.
 - The hold pass's delay-cell step has had no endpoint to mend in a flow run. A trial outside the flow on run full-h's second-pass database, with the hold repair left out (`runs/full-h.rst`), ran it: 23 HB1xp67 cells took hold on estimates from -5.7 to -0.8 ps at SS and from -1.8 to +0.4 ps at FF, so one delay cell does not always lift an endpoint by the 10 ps margin. The trial did not route.
 - At power-up the AHB slave's data-phase flag becomes known at the first `fab_clk` edge at which `ahb_hready` is high (Interface specification, Resets). On a bus whose data-phase multiplexor starts with this slave's data phase open, and whose master then never sees HREADY high before the release, the first response after the release can be an ERROR. AHB-Lite asks every slave to hold HREADYOUT high during reset; this slave holds it low, as the interface specification states, so that an access accepted in reset ends with ERROR.
 - Two mutants survive, and no port-level test from the specification can catch them: the write enable of coalescer SRAM 1 stuck at 1 (the stray write lands only in the row just read, which is consumed) and the reset guard of one BIN_TABLE write enable (a write in flight lands on the first reset edge and the next edge clears it).
 - Tool faults shape the ECO stage: OpenROAD's single-net estimate crashes until a repair command has run in the session, and `repair_design` after the second pass's hold repair stops with ORD-2018 (root cause unknown), so that repair and the load split after it are left out; in the session of the first pass its first `repair_design` stopped with ORD-2018 too, so the later passes run in sessions of their own. Run full-h's second pass stopped on ORD-2018 at the same point.
-- `signoff run --release` was not run, since an item stays in `signoff/pending`; release 1.0 stays full-c's.
+
+The ECO stage holds no patch of one layout: each of its steps acts on what the extraction of the layout at hand shows. In run full-h the second pass's port-clock SLVT swap, clock-pin buffers and clock-gate delays, and the hold pass's delay cells, found nothing to do. The same swap and clock-pin buffers did work in its first pass (16 clock buffers, 8 pin buffers), and the clock-gate delays in run full-g's second round (seven gates). They stay in the flow, since a build at another path can give another layout.
 
 ## Changes after release 1.0
 
@@ -114,6 +113,6 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 
 `scripts/rtl_equiv.sh REFERENCE_RTL REVISED_RTL` compares `rtc_numbering` (at `N_BINS`, 16 by default), `rtc_bank_slice` (at every `BANK` from 0 to 15), `rtc_dispatch` and `rtc_env_coalescer` between two RTL folders. You can take either folder from a commit with `git archive`. Each module is proven in an SBY miter by k-induction, or where induction does not close, checked from reset to a bounded depth that the result line gives. The ports must match by name and width, and every output must be equal from the first reset edge on, with `scan_en` low. Registers of the same name are paired, clock gates become clock enables on both sides, and the memory wrappers are black boxes whose read data both versions share. Undefined bits read as 0 in both versions, as in synthesis. `EQUIV_MODULES` limits the run to some of the four modules. Anything not proven, including a missing tool or a time-out, fails the run.
 
-`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`), and a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist. From an empty `build/` (run full-h, 8 threads where not pinned) synthesis took 7 minutes, floorplan to placement 31, the clock-tree stages 45 (4 threads), global routing 46 (4 threads, 5.7 GB) and detailed routing 63 (25.9 GB); the ECO stage's three passes took 99, 65 and 63 minutes (up to 32.7 GB), fill, GDS and the views about 15, and the sign-off run with the final checks 71 minutes at `-j 6`.
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs changes. The flow pins its thread counts: placement, the clock tree and the global route run at 4 threads (`PLACE_THREADS`, `TREE_THREADS`), detailed routing and the ECO stage at `THREADS` (8 in `make signoff THREADS=8`), and a run at other counts gives other results. Synthesis runs on one thread and repeats exactly in one checkout, but a checkout at another path can give another netlist. From an empty `build/` (run full-h, 8 threads where not pinned) synthesis took 7 minutes, floorplan to placement 31, the clock-tree stages 45 (4 threads), global routing 46 (4 threads, 5.7 GB) and detailed routing 63 (25.9 GB); the ECO stage's three passes took 99, 65 and 63 minutes (up to 32.7 GB), fill, GDS and the views about 15, and the sign-off run with the final checks 71 minutes at `-j 6`. A clean clone of `3e503bd` ran `.ci/run` with an empty `HOME` in 23 minutes (1,404 s) and passed (`ci: all checks passed`).
 
 The ECO stage works in rounds on the routed database. Each round extracts the block with the kit's rules (one SPEF serves every corner), times both modes at SS and FF, repairs, and routes its changes. The first round swaps the clock buffers above port registers more than 40 ps late at SS to SLVT, hangs every register clock pin over 55 ps at SS on a buffer of its own, repairs slew and capacitance, moves the loads over 288 ps of each data net onto a buffer at their centroid, repairs setup (sizing, SLVT and buffering) and hold in both modes with a 10 ps margin, and routes every signal net again in detail along the kept global routes. The second round works on the first round's extraction. It moves the port registers more than 40 ps from the mean onto earlier taps of the tree, puts a buffer on the clock pin of each clock gate whose enable misses setup by more than 30 ps where the gate's registers have 45 ps to spare, repeats the repairs with a 5 ps hold margin, and routes only the nets that it changed. The second round runs in a pass of its own (`6_1_eco.odb`) on the first round's database (`6_eco.odb`), in a new OpenROAD session. The hold pass (`6_2_eco.odb`, `flow/lib/eco_hold.tcl`) then reads the second pass's database in a session of its own and extracts it. While that extraction shows a hold miss in either mode at SS or FF, a round repairs hold alone on the extracted wires with a 10 ps margin, puts an HB1xp67 delay cell ahead of any endpoint that the repair leaves below zero where its setup slack is at least 60 ps, routes only the nets that it changed, and extracts again, at most two rounds (`ECO_HOLD_ROUNDS`, 0 to leave the database as it is); a database whose first extraction meets hold passes unchanged. The last extraction gives the stage's figures, and the finishing stage reads `6_2_eco.odb`. The passes share their procedures in `flow/lib/eco_procs.tcl`. `ECO_ROUNDS`, `ECO_ROUTE` (the first round's route: `full`, `changed` or `guides`), `ECO_HOLD_MARGIN` (the first round's hold margin), and `ECO_PORT_BALANCE=0`, `ECO_GATE_DELAY=0`, `ECO_PORT_SPEED=0`, `ECO_SINK_SLEW=0` or `ECO_LOAD_SPLIT=0` change it.
