@@ -14,7 +14,7 @@ The design is **not signed off**. The latest layout is run full-h (`runs/full-h.
 
 The one open item is setup at SS in functional mode, -50.8 ps on 27 of 65,897 endpoints (TNS -0.42 ns), under its row in `signoff/pending`. Every other item passes, hold at SS, TT and FF in both modes among them, and so do the project's own checks on the final layout. The SRAM clock lead at FF, which no sign-off check measures, is under the plan's 60 ps at five of the 22 macro clock pins (36.0 ps at the least). The hand-off views and the integration notes (`doc/integration.rst`) are run full-h's.
 
-Not run on run full-h: `signoff run --release` (an item stays in `signoff/pending`), the Murphi models (`make model`, outside `make signoff` and CI), and the DRC deck outside the 218 of 1,088 windows that the sign-off command drew.
+Not run on run full-h: `signoff run --release` (an item stays in `signoff/pending`) and the DRC deck outside the 218 of 1,088 windows that the sign-off command drew. The Murphi models, which `make signoff` and CI do not run, passed with `make model` at `01b7f1d` (22 minutes; the three models pass and each bad variant gives its counterexample).
 
 Release 1.0 is commit `3b2fe76`, built and judged by run full-c with `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` (`runs/full-c.rst`, `doc/release.rst`). Its sign-off run ended `SIGNOFF OPEN rtc_collector (not signed off): 24 passed; open: routing, slack, clocks, electrical`. Release 1.0's AHB slave shows a two-cycle ERROR response after every reset of both domains, power-up included, so a master that parks IDLE transfers on the slave gets ERROR for an IDLE. From `75f52f4` the slave's data-phase flag follows AHB-Lite in reset too, which mends it.
 
